@@ -226,3 +226,136 @@ and ignores writes, and is acknowledged. Bits not listed read 0.
      - rw
      - ``EN`` 0
      - an access is traced when it lies in some enabled range
+
+Trace stream
+------------
+
+The trace is one byte stream carried on ATB. A decoder reads it as follows:
+
+- Take the beats in the order they are accepted (``atb_valid`` and
+  ``atb_ready`` high in the same cycle) and keep the low ``atb_bytes + 1``
+  bytes of each, byte 0 first. Every beat of the unit has the same ``atb_id``.
+- Join those bytes into one stream. Packets follow each other with no padding
+  and may span beats. A beat with fewer than 16 bytes always ends on a packet
+  boundary, but a full beat need not.
+- Start at the first beat after ``CTRL.ENABLE`` rises or after reset, which
+  begins with a synchronization packet for each core. Packet boundaries cannot
+  be found from the middle of the stream.
+- Decode the packets as described under "Packet format" in the
+  specification, keeping a separate history for each core (header bit 0).
+  Applying the packets in stream order rebuilds every record, including late
+  records, which carry their full key.
+- Records of one core arrive in key order, except late records. Records of the
+  two cores are interleaved. An overflow packet gives the number of accesses of
+  that core lost since the previous one, not which keys they had.
+
+A decoder that joins the stream later can use ``atb_syncreq`` to reset both
+histories, but it still needs the packet boundary, so it must read from the
+start of the stream.
+
+Requests that meet
+------------------
+
+Where two requests reach the same slot, register or port in one cycle, or a
+reset cuts into a transfer, the outcome is as below. "Free" means either order
+is correct, and the testbench must accept both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - two traced accesses of one core with keys of the same parity in one
+       cycle
+     - pipe 0 is written first and pipe 1 waits in the bank buffer. If the
+       buffer is already full, the buffered record is written, pipe 0 takes
+       the buffer and pipe 1 is dropped and counted, its slot marked lost if
+       empty.
+   * - the same key twice while the first is in the window, in the bank buffer
+       or being written
+     - the first is kept and the second is dropped and counted. The slot is
+       not marked lost. Within one cycle, pipe 0 is the first.
+   * - the same key again after the head has passed it
+     - the second is late and goes through the late register with its full
+       key (or is dropped and counted if the register is full)
+   * - a filtered and a traced access with the same key
+     - the first to reach its slot sets it (skip or held), and the second is
+       dropped and counted
+   * - a late access and window records of the same core in one cycle
+     - the late record goes first, alone in the core's first lane, and the
+       window records follow from the next cycle. A second late access that
+       finds the late register full is dropped and counted.
+   * - an access written to slot head or head+1 in the cycle the head looks
+       at it
+     - the slot counts as held, so the head waits (also in release and
+       flush) and emits the record in the next cycle
+   * - an access for key head+256 in the cycle the head passes slot head
+     - classified against the head as it stood, so it is too far ahead,
+       dropped and counted, and the window is overrun
+   * - a record in the bank buffer whose key the head has passed
+     - treated as late
+   * - records of both cores in one cycle
+     - core 0's packets come first in the stream, lane order 0 to 3. Credit is
+       shared as the specification's "Credit" says.
+   * - a register write to a range during traffic
+     - each access is compared with the range registers as they stand in its
+       C1 cycle. An access whose C1 cycle lies between the rise of ``reg_req``
+       and the rise of ``reg_ack`` may see the old or the new value (free).
+       The four registers of a range change one at a time, so software clears
+       ``EN`` before changing a base or limit.
+   * - ``TIMEOUT`` written during traffic
+     - the new quarter applies from the next tick, and a count already past
+       the new quarter ticks at once
+   * - ``CTRL.ENABLE`` cleared during traffic
+     - accesses are no longer accepted at C0 from the cycle the write takes
+       effect. Records already accepted leave as usual, and
+       ``STATUS.idle`` shows when they have.
+   * - ``CTRL.ENABLE`` set again while records are still in the window
+     - the window state is cleared and those records are lost uncounted.
+       Software waits for ``STATUS.idle`` before setting it.
+   * - a read of ``STATUS``, ``DROPS0``, ``DROPS1`` or ``PEAK`` during traffic
+     - the value of one cycle between the rise of ``reg_req`` and the rise of
+       ``reg_ack`` (free which)
+   * - ``atb_afvalid`` during traffic
+     - the flush targets are the newest keys accepted at C0 up to the cycle
+       ``atb_afvalid`` is seen. Accesses accepted later are traced as usual and
+       may leave before or after ``atb_afready`` (free). ``atb_afready`` waits
+       for ATB while ``atb_ready`` is low.
+   * - ``atb_syncreq`` during traffic
+     - one synchronization packet for each core at the next head issue. Packets
+       issued before it are encoded against the old history and those after
+       against the cleared one. A rise of ``atb_syncreq`` while the core's
+       synchronization packet is still pending gives no second packet.
+   * - ``atb_syncreq`` during a flush
+     - both are carried out. The synchronization packets may leave before or
+       after ``atb_afready`` (free).
+   * - a register request while ``rst_n`` is low
+     - not acknowledged. It waits and is carried out once the core domain
+       leaves reset, on the reset values.
+   * - a register request while ``reg_rst_n`` is low
+     - ignored, with ``reg_ack`` low. A request still high when reset ends is
+       taken as a new request.
+   * - ``reg_rst_n`` low during a transfer
+     - the access is carried out completely or not at all (free which), never
+       in part. The acknowledge is discarded. If the requester repeats it after
+       reset, a write may be done twice, which leaves the same value, because
+       no register changes on a read.
+   * - ``rst_n`` low alone, in mid-traffic
+     - everything in the core domain is cleared and the records inside are
+       lost. A beat on ATB is withdrawn without being taken, so the ATB sink
+       must be reset with the unit or drop a partial packet. The register port
+       keeps working but its requests wait (above).
+   * - ``atb_afvalid`` still high when ``rst_n`` ends
+     - taken as a new flush, completed once the empty unit has nothing to
+       send
+   * - an access in the first cycle after ``rst_n`` ends
+     - not accepted, because ``CTRL.ENABLE`` is 0 after reset
+   * - an access in the first cycle after ``CTRL.ENABLE`` takes effect
+     - accepted, and the core's head takes its key
+   * - ``reg_rst_n`` low alone, in mid-traffic
+     - tracing goes on unchanged. The core-domain registers keep their values.
+
+The core domain leaves reset three rising edges of ``clk`` after ``rst_n`` rises
+(the ``reset_synchronizer`` depth), and the register side three edges of
+``reg_clk`` after ``reg_rst_n`` rises. "The first cycle after reset" means the
+first cycle after those edges.

@@ -182,12 +182,18 @@ whose key has been passed by the head while it waited in the buffer is
 treated as late. A slot is marked held in the same cycle as its SRAM write,
 and never earlier, because a read of a slot during its write returns old data.
 
+A traced record dropped because the bank buffer is full marks its slot lost if
+that slot is empty, so the head passes it at once instead of waiting for
+release. A record dropped because its slot is occupied leaves the slot as it
+is.
+
 Head (C3)
 ~~~~~~~~~
 
 The head is the next key that the core's in-order stream expects. It is
 undefined after reset and after ``CTRL.ENABLE`` rises, and takes the key of
-the first access of the core that reaches C2 (traced or not). Each cycle the
+the first access of the core that reaches C2 (traced or not). When both pipes
+of the core reach C2 in that cycle, the head takes pipe 0's key. Each cycle the
 head looks at the slots at head and head+1, which lie in different banks, and
 passes up to two:
 
@@ -353,6 +359,151 @@ A two-word skid register between the FIFO read and the output register lets a
 read be issued before ``atb_ready`` is known. A read is issued only when the
 skid has room for every read in flight.
 
+Latency
+-------
+
+Latency is counted from the cycle in which ``accN_valid`` is high (cycle 0) to
+the cycle in which the beat carrying the record's last byte is taken, both
+included. A lone in-order access into an empty window, with ``atb_ready`` high
+and the FIFO empty, moves as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+     - at the end of the cycle
+   * - 0
+     - C0
+     - access loaded into the port register
+   * - 1
+     - C1
+     - range result registered
+   * - 2
+     - C2
+     - record written into the bank macro, slot marked held
+   * - 3
+     - C3
+     - head issues the record and drives the read address
+   * - 4
+     - C4
+     - read data registered in the lane
+   * - 5
+     - C5
+     - delta and cache match registered
+   * - 6
+     - C6
+     - packet bytes and length registered, credit corrected
+   * - 7
+     - C7
+     - packets merged
+   * - 8
+     - C8
+     - packet written into the packet buffer
+   * - 9
+     - C9
+     - word waits, partly filled
+   * - 10
+     - C10
+     - word leaves, passes the empty FIFO into the output register
+   * - 11
+     - C11
+     - beat taken on ATB
+
+That is 12 cycles against the limit of 14. A full word skips the wait in C9.
+The burst model below replays the same pipeline and gives 12 cycles for a lone
+access and at most 12 for trickles of eight accesses at spacings of 1 to 8
+cycles. A stage added anywhere from C0 to C11 adds one cycle to every figure
+here.
+
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - size
+     - value
+     - derivation
+   * - window
+     - 256 slots a core, 512 in all
+     - two banks of 128 rows (two ``ram_128x64`` side by side). Offsets 0 to
+       255 are in the window, so key head+256 never lands in the head's slot.
+   * - record charge
+     - 19 bytes
+     - longest access packet: header, descriptor, two key bytes, strobes, a
+       6-byte delta and 8 literal bytes
+   * - credit pool
+     - 512 bytes
+     - the packet buffer's size. If every packet is 19 bytes long, the whole
+       pool can arrive in the packet buffer, so the buffer must hold it.
+   * - packet buffer
+     - 32 words of 16 bytes
+     - set by the burst below
+   * - trace FIFO
+     - 64 words
+     - two ``ram_64x64``. It fills only while ATB stalls, and holds 64 cycles
+       of drain before the packet buffer stops.
+
+The sizing case is a 400-cycle burst of in-order accesses, four a cycle (two a
+core), each compressing to a 6-byte packet. That is 1,600 records and 9,604
+bytes (the first record of each core carries its full key), arriving at 24
+bytes a cycle against 16 drained, so the stream needs 601 beats of ATB. At the
+last access 1,039 records have left and 561 are still inside the unit. The
+windows can hold 512 of them, and the rest must wait compressed in C3 to C8
+and the packet buffer. Because C3 charges 19 bytes and C6 returns 13 three
+cycles later, about 150 bytes of the pool are tied up in charges at any time,
+so the packet buffer never fills in this burst and the pool, not the buffer,
+sets the window peak.
+
+``model/burst_model.py`` is a cycle model of this burst with the pipeline of
+this specification: classification at C2 against the registered head, the head
+passing up to two slots a cycle per core, the allowance rule of "Credit", the
+19-byte charge and its correction at C6, the packet buffer rule of "Packet
+buffer and trace FIFO", release with ``TIMEOUT`` at 1024, and overflow and
+full-key packets at their real lengths. It leaves out what the burst never
+reaches (bank buffers, late registers, filtered accesses, ATB stalls). It
+checks that no byte is lost, that the pool and packet buffer stay in range and
+that every core's records leave in key order, and it exits 1 when the chosen
+pool drops a record or a window peak exceeds 248 slots.
+
+``python3 model/burst_model.py`` gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pool and packet buffer
+     - accesses dropped
+     - overflow records
+     - window peak, core 0 and 1
+     - packet buffer peak
+     - last beat
+   * - 20 words
+     - 47
+     - 25
+     - 255, 255
+     - 5 words
+     - cycle 1288
+   * - 24 words
+     - 15
+     - 9
+     - 255, 255
+     - 10 words
+     - cycle 1288
+   * - 32 words
+     - 0
+     - 0
+     - 247, 247
+     - 17 words
+     - cycle 610
+
+With drops, the head stops at the empty slots of the dropped keys and waits
+for release, which is why those runs end near cycle 1288. The 32-word pool
+meets the burst with one slot to spare against the peak of 248, which is a
+thin margin. With ``--pool-words 34`` the peak is 245, while ``--cycles 410``
+gives 254 and ``--cycles 420`` drops 31 accesses. The burst test must confirm the peak on
+the RTL (``PEAK`` register).
+
 RTL units
 ---------
 
@@ -454,3 +605,322 @@ source unless marked combinational):
      - ``cfg_valid`` (pulse), ``cfg_write``, ``cfg_addr[15:0]``,
        ``cfg_wdata[31:0]``; ``cfg_rdata[31:0]`` back, registered, valid the
        cycle after ``cfg_valid``
+
+Clocking and clock gating
+-------------------------
+
+About 90% of the flip-flops sit in wide data registers and slot state that
+need the clock only when traffic or a register write reaches them. Each such
+group is clocked through a ``clock_gate`` (``ICGx1_ASAP7_75t_R`` with its test
+enable on ``scan_en``). Where the gate stands depends on where its enable comes
+from.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - enable
+     - gate
+   * - head, credit pool, release timer, checkpoint queues, flush and sync
+       control, register-port crossing
+     - none
+     - ungated (about 10% of the flip-flops)
+   * - C1 registers, lanes C4 to C8, compressor histories, packer staging
+     - valid of the stage before, registered
+     - root gate
+   * - slot state, 16 slots a group
+     - the group written at C2 (from the C1 key) and the groups of head and
+       head+1 (from the registered head)
+     - root gate
+   * - packet buffer words, value-cache entries
+     - write position and valid of C8, miss of C5, registered
+     - root gate
+   * - range, timeout and ID registers
+     - register write to their address
+     - root gate
+   * - C0 port registers
+     - ``accN_valid`` and ``CTRL.ENABLE``
+     - leaf gate beside the registers
+   * - skid and ATB output registers
+     - ``atb_ready`` and the read in flight
+     - leaf gate beside the registers
+   * - each macro clock pin (``rclk``, ``wclk``)
+     - read or write in this cycle
+     - leaf gate beside the macro
+
+A root gate stands close to the clock root and drives its own subtree, so the
+tree above the gates stays small. Its enable must arrive about 150 to 250 ps
+before the registers see the clock, which a registered enable meets easily. An
+enable that comes from a port (45% or 40% of the period used outside) or from
+the head loop does not, so those gates are leaf gates. The macro clock pins are
+balanced with the C3 and C4 registers, because the head loop ends at the macro
+address pins and the read data start at them. ``reg_clk`` has its own small
+ungated tree.
+
+In idle (unit enabled, no valid access, ``atb_ready`` high) every gate is
+closed. Only the ungated flip-flops, the tree above the gates and the branches
+to the leaf gates toggle. Idle standard-cell power must be at most 15% of the
+full-load standard-cell power, both taken at the same corner and clock, full
+load being the activity of the sustained workload run.
+
+Scan
+----
+
+Every flip-flop except the three of each reset synchronizer is replaced by its
+scan twin after the floorplan. Those six keep their asynchronous clear and stay out of the
+chains, because they must assert reset without a clock.
+
+- Eight chains, ``scan_in[7:0]`` to ``scan_out[7:0]``. Chain 0 holds the
+  ``reg_clk`` flip-flops. Chains 1 to 7 hold the ``clk`` flip-flops, balanced
+  to within one flip-flop and ordered by location. No chain mixes clocks, so no
+  lockup latch is needed.
+- The chains are stitched after the first global placement.
+- ``scan_en`` high shifts and opens every clock gate through its test enable.
+  It fans out to every scan flip-flop and gate, so it gets a buffer tree.
+- ``test_mode`` high takes the reset synchronizers out of the path, so
+  ``rst_n`` and ``reg_rst_n`` reach the logic directly. It is 0 in functional
+  use.
+- No chain ends on a synchronizer's first stage, so ``scan_out`` never carries
+  the unsettled output of a flip-flop that samples another domain.
+- Shift runs at 10 ns on both clocks (mode ``shift``).
+
+Timing budget
+-------------
+
+Setup at SS, 0.63 V, 100 C, for a path from one SDFHx1 to another. The
+uncertainty is 3% of the period and the derate 5% on cells and nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - revision 1
+     - revision 2
+   * - period
+     - 925.9 ps
+     - 888.9 ps
+   * - setup uncertainty
+     - 27.8 ps
+     - 26.7 ps
+   * - derate on a full path
+     - about 46 ps
+     - about 44 ps
+   * - clock-to-Q (SDFHx1)
+     - 116 ps
+     - 116 ps
+   * - setup (SDFHx1)
+     - about 36 ps
+     - about 36 ps
+   * - left for logic and wires
+     - about 700 ps
+     - about 666 ps
+
+The macros have a typical timing view only, so their arcs carry a 10% derate
+and every figure that uses them is an estimate. Read data leave 218 ps after
+``rclk`` (240 ps derated) and are registered in C4 beside the pins. Address,
+data and enables must arrive 50 ps (55 ps derated) before the macro clock, so
+the head loop from the C3 registers to the macro address pins has about 681 ps
+in revision 1 and 647 ps in revision 2, against an estimate of 550 ps. The
+macros also want 50 ps of hold at every corner, which needs about two hold
+buffers on each directly driven macro input. Hold uses an uncertainty of 8 ps
+and is met at SS and FF.
+
+.. list-table:: Port budgets (``func``)
+   :header-rows: 1
+
+   * - ports
+     - outside the block
+     - inside, revision 1
+     - inside, revision 2
+     - first or last element
+   * - ``accN_*``
+     - 45% input delay
+     - 509 ps
+     - 489 ps
+     - C0 flip-flop; ``accN_valid`` also enables the C0 leaf gate (about 360
+       ps left after the port buffer, gate setup, uncertainty and derate)
+   * - ``atb_valid``, ``atb_data``, ``atb_bytes``, ``atb_id``,
+       ``atb_afready``
+     - 40% output delay
+     - 556 ps
+     - 533 ps
+     - output flip-flop straight to the port
+   * - ``atb_ready``, ``atb_afvalid``, ``atb_syncreq``
+     - 40% input delay
+     - 556 ps
+     - 533 ps
+     - ``atb_ready`` into the skid control and the output leaf gate, the others
+       into port flip-flops
+   * - ``reg_*``
+     - 50% of 10 ns
+     - 5 ns
+     - 5 ns
+     - ``reg_clk`` flip-flops; ``reg_addr`` and ``reg_wdata`` are held and
+       taken in ``clk`` only after the synchronized request
+
+Vt mix
+------
+
+Flip-flops, clock gates and the clock tree are RVT. Logic starts in RVT and
+moves to LVT or SLVT only where a path needs it. SLVT must stay at or below 35%
+of the standard cells, counted by instance. We aim to leave revision 1 at 25%
+or less, so that the timing ECO of revision 2 has room for swaps under the cap.
+
+Floorplan
+---------
+
+The outline is sized from the cell estimate so that cells and macros fill 53%
+of the core, with a width to height ratio of 1.5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - count
+     - area
+   * - scan flip-flops (SDFHx1, 0.3645 um2)
+     - 12,150
+     - 4,429 um2
+   * - other cells (about 0.1 um2)
+     - 42,350
+     - 4,235 um2
+   * - ``fakeregfile_128x64`` (8.36 x 33.6 um)
+     - 8
+     - 2,247 um2
+   * - ``fakeregfile_64x64`` (8.36 x 28.0 um)
+     - 2
+     - 468 um2
+   * - total
+     -
+     - 11,379 um2
+
+11,379 um2 at 53% is 21,470 um2, which at 1.5:1 gives a core of about 180 x
+120 um. The hold buffers at the macro inputs (about 2,900 cells) bring the
+utilization to about 54%. The core is rebuilt from the first synthesis count
+by the same rule. The placement rules, pin spans and the positions they give
+at this outline are in ``floorplan.rst``.
+
+- Data flows west to east. The access ports are on the west edge (core 0 on
+  the north half, core 1 on the south half), ATB on the east edge, and the
+  register port, clocks, resets and scan on the south edge.
+- Core 0's four window macros stand in a row along the north edge and core 1's
+  along the south edge, flush with the core edge so that no narrow rows are
+  left. In each row the even bank and the odd bank are split by a gap of 28 um
+  that holds the core's slot state, C4 registers and head. The two macros of a
+  bank stand back to back. The inner one faces the gap and the outer one faces
+  open rows outside the window row, so the row spans about 0.20 to 0.54 of the
+  width.
+- Orientation is R0 or MY only. The ``fakeregfile`` pins are all on its west
+  edge in R0, so MY is used wherever the pins must face east.
+- No row beside a macro is narrower than 14 um, because such rows get no tap
+  cells. There are no channels between macros for that reason, and the macro
+  pins face areas with room for hold buffers.
+- The compressor fills the middle band east of the ingress (lanes 0 and 1
+  north, 2 and 3 south). The packer, packet buffer and FIFO macros sit in the
+  east third, with the skid and ATB output registers between the FIFO macros
+  and the east edge.
+- The macros block M1 to M4. M5 and M7 run north to south, so over a macro only
+  M6 runs west to east (525 tracks over 33.6 um). The west-to-east buses
+  therefore cross in the middle band on M4 and M6, and each gap exchanges its
+  buses with the middle band through its open south (or north) side. Global
+  route must show the middle band and the gaps free of overflow.
+- Signals route on M1 to M7. M8 and M9 carry power only.
+
+Power grid and static IR drop
+-----------------------------
+
+The grid runs from the M1 and M2 rails of every row to M5 straps, and from M5
+through stacked vias to an M8 and M9 mesh. Straps on M6 and M7 are kept
+narrow, because M6 is the only west-to-east signal layer over the macros, and
+the stacks carry the current past them. Over each macro the M5 straps land on
+the macro's M4 supply pins. The ``VDD`` and ``VSS`` pins of
+the block are the M9 straps over their whole length.
+
+Static IR drop must stay within 3% of the supply on each rail, which sign-off
+takes at the typical corner (0.7 V), so 21 mV for ``VDD`` and 21 mV for
+``VSS``. Sign-off adds 2.5 mW for each ``fakeregfile_128x64`` and 1.2 mW for
+each ``fakeregfile_64x64`` on top of the macros' Liberty power, which is
+1.345 pJ on each edge of each clock pin. A 128x64 macro read and written every
+cycle at 1.125 GHz therefore draws 2 pins x 2 edges x 1.345 pJ x 1.125 GHz =
+6.05 mW plus 2.5 mW, 8.6 mW in all (7.3 mW for a 64x64 macro). We size the
+straps and stacks over every macro for 8.6 mW, 12.3 mA a rail at 0.7 V.
+
+.. list-table:: Drop over a 128x64 macro at 12.3 mA, one rail
+   :header-rows: 1
+
+   * - element
+     - sizing
+     - current
+     - drop
+   * - M9 strap
+     - 1.0 um, one strap a net every 5.4 um, block pin
+     - fed along its length
+     - 0
+   * - V8 at the M8 and M9 crossings
+     - at least 4 cuts a crossing, 6 crossings a net over the macro
+     - 2.1 mA a crossing
+     - 3.2 mV
+   * - M8 strap
+     - 1.0 um, one strap a net every 5.4 um, at most 4.2 um to a stack
+     - 2.1 mA
+     - 1.7 mV
+   * - V7, V6 and V5 stack
+     - at least 8 cuts a level, 18 stacks a net over the macro
+     - 0.7 mA a stack
+     - 2.4 mV
+   * - M5 strap
+     - 0.504 um, three straps a net over the macro, fed every 5.4 um
+     - 4.1 mA a strap
+     - 0.4 mV
+   * - V4 to the macro pins
+     - at least 2 cuts at each of 135 crossings
+     - 0.09 mA a crossing
+     - 0.5 mV
+   * - total
+     -
+     -
+     - about 8.2 mV
+
+The resistances are taken from the platform's RC table (M5 0.46 ohm a square,
+V4 and V5 11.8 ohm a cut, V6 and V7 8.2 ohm, V8 6.3 ohm), with M8 and M9 taken
+as no better than M7 (0.4 ohm a square). The 13 mV left over the macros covers
+the standard-cell current in the same mesh. Over standard cells the M5 straps
+are 0.12 um wide, one pair every 2.16 um, so the M1 rails carry current at most
+1.1 um. The figure that counts is sign-off's ``ir`` on both revisions, with the
+workload's activity. Note that the 3% is the block's own share; the chip's drop
+down to the M9 pins adds to it.
+
+Revisions
+---------
+
+Revision 1 is signed off at 925.9 ps. Revision 2 runs at 888.9 ps with the same
+function, and is derived from the routed revision 1 database by timing ECO
+rounds, never by a new synthesis or placement.
+
+- Frozen: pins, macros and their placement, the power grid, the clock gates and
+  the structure of the clock tree.
+- Allowed: Vt swaps, resizing, buffering and moves of standard cells, with
+  incremental legalization and routing.
+- At most 3% of the instances may be added or moved across all rounds,
+  counted against the standard-cell instances of the routed revision 1
+  database (fill and tap cells are not counted).
+- The SLVT cap of 35% and the idle limit of 15% still hold after the last
+  round.
+- Every round records its WNS, TNS, worst hold slack and the instances it
+  touched (added, moved, resized or swapped).
+
+Revision 2 has about 34 ps less per stage than revision 1 (700 to 666 ps of
+logic). The ECO scripts are kept beside the revision 1 flow, so that make
+rebuilds revision 1 unchanged and then derives revision 2 from it. Revision 2
+has its own sign-off configuration with the same limits, its own clock and a
+record of what is frozen.
+
+Model checking
+--------------
+
+Ordering is the main job of the block, so the window protocol is
+model-checked in Murphi ahead of its RTL: one model of the messages (keys in any
+order, head, release, late and overflow records, flush, and the register
+handshake with either side reset alone) and one of the C1 to C4 pipeline cycle
+by cycle. The models, what they leave out, their results and the decisions they
+forced are in ``model_checking.rst``.

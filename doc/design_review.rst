@@ -1,0 +1,133 @@
+Binnacle-DTU design review
+==========================
+
+The architecture was reviewed before design work by working concrete cases
+through it: burst and trickle traffic, stalls, resets and flushes, the timing
+budgets at both clocks, the floorplan areas and routing layers, and the power
+of the macros. Every fault below was shown with its failing case and is fixed
+in the specification. The last column names the test or run that covers it.
+Bench runs are marked planned until the testbench has them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A 400-cycle burst at four in-order accesses a cycle, 6 bytes each,
+       leaves about 560 records inside at the last access, against 512 window
+       slots and about 21 pipeline places. The FIFO drains exactly one word a
+       cycle, so a credit of free FIFO words never stops the head and bytes
+       are lost uncounted.
+     - high
+     - 32-word packet buffer ahead of the FIFO, byte credit between C3 and that
+       buffer (19 bytes charged at C3, corrected at C6), FIFO space checked
+       only for ATB stalls, credit shared by backlog
+     - ``model/burst_model.py`` (run, no drop, peak 247 of 248 slots) and
+       ``+test=workload`` (planned, overflow records and ``PEAK``)
+   * - R2
+     - Holding a partial word until the pipeline behind it is empty puts key 0
+       of a trickle (keys at cycles 0, 3 and 6) on ATB at cycle 17 or later.
+       Without write-through in the FIFO macros a lone access takes 13 cycles.
+     - high
+     - a word leaves when full or one cycle after its first byte, byte count
+       per word, bypass past the empty FIFO
+     - ``+test=latency`` (planned, lone access and trickles at spacings 1 to
+       8) and the burst model (run, 12 cycles)
+   * - R3
+     - With a registered ``atb_ready``, a FIFO read issued in the cycle ready
+       falls is overwritten before it is captured and one word is lost.
+       Reading only after acceptance halves the drain to 8 bytes a cycle.
+     - high
+     - two-word skid register after the FIFO read, a read issued only when
+       the skid has room for every read in flight
+     - ``+test=backpressure`` (planned, random and single-cycle drops of
+       ``atb_ready``) and ``+test=workload`` (planned, 16 bytes a cycle)
+   * - R4
+     - Lane 0 misses and replaces cache entry p holding V while lane 1 of the
+       same core and cycle carries V and hits p. The decoder applies lane 0's
+       insert first and rebuilds the wrong value for lane 1.
+     - high
+     - lane 1 never matches the entry lane 0 replaces, a lane 1 value equal to
+       lane 0's is sent as index p, a lane 1 miss goes to p+1
+     - ``+test=directed`` (planned, evicted value in the next lane and the
+       next cycle)
+   * - R5
+     - A copy loop sends same-parity pairs (keys 100 and 102, then 104 and
+       106). The one-record bank buffer drops 106, its slot stays empty and
+       the head waits a whole timeout while the window overruns.
+     - high
+     - a bank-buffer drop marks its slot lost and the head passes it at once.
+       The buffer depth is part of the requirements, so such drops are
+       counted, not prevented.
+     - Murphi pipeline model (``model_checking.rst``) and ``+test=same_parity``
+       (planned)
+   * - R6
+     - After a long ATB stall the window overruns, keys 512 ahead are taken as
+       late, and the head waits about 380 cycles on slots whose accesses were
+       dropped. After enable or reset the head starts at 0 while the cores are
+       elsewhere. Key head+256 could land in the head's own slot.
+     - high
+     - window of offsets 0 to 255, no late keys while overrun, head
+       resynchronized at an empty slot with nothing held, head taken from the
+       first access after enable and reset
+     - Murphi message model, ``+test=overrun`` and ``+test=resets`` (planned)
+   * - R7
+     - A wait timer restarted at every gap makes record 9 wait about 204
+       cycles with misses at keys 0 and 8 and a timeout of 100, and the nth
+       record wait n timeouts with a miss every eighth key.
+     - high
+     - release timed per record through a four-entry checkpoint queue per
+       core
+     - Murphi message model (every record leaves within the timeout, credit
+       permitting) and ``+test=out_of_order`` (planned, periodic late keys)
+   * - R8
+     - A flush with an idle window sends the head ahead of the cores, so the
+       next accesses are late or too far ahead. With sparse traffic the head
+       could pass a key still in C0.
+     - high
+     - flush latches the newest accepted key per core and forced release stops
+       there. Release never passes a key that has not been written.
+     - Murphi message model and ``+test=flush_sync`` (planned, idle window,
+       traffic, ``atb_ready`` low)
+   * - R9
+     - A gate near the clock root, enabled from ``accN_valid`` or
+       ``atb_ready``, sees the clock 150 to 250 ps early. After the port
+       budget, port buffer, gate setup and derate the enable fails at SS,
+       and more so at 888.9 ps.
+     - medium
+     - C0 gates and gates enabled from ``atb_ready`` are leaf gates beside
+       their registers
+     - placed timing at SS in ``func`` at 925.9 ps and 888.9 ps (planned)
+   * - R10
+     - Sign-off adds the macro power figures on top of the Liberty clock power
+       (about 2.9 mW a clock pin at 1.08 GHz), so a busy macro draws about
+       8 mW, not 2.5 or 1.2.
+     - medium
+     - straps and stacks over every macro sized for 8.6 mW at 1.125 GHz,
+       macro clocks gated when idle
+     - sign-off ``ir`` on both revisions (planned)
+   * - R11
+     - A window row from 0.2 to 0.5 of the width leaves a 16 um gap, about
+       405 um2 against about 500 um2 of slot state, C4 registers, hold
+       buffers and head. Only M6 runs west to east over a macro, and about
+       470 signals a core would need 90% of it.
+     - medium
+     - 28 um gap between each core's banks, buses crossing in the middle band
+       on M4 and M6, macro pins facing open rows
+     - first placement and global route (planned, with gap utilization,
+       congestion map and layout picture)
+   * - R12
+     - Slot state (13% of the flip-flops) had no clock gate. About 2,900 hold
+       buffers at the macro inputs were not counted. SDFHx1 clock-to-Q is
+       116 ps, leaving about 700 ps of logic a stage, not 720.
+     - medium
+     - slot state gated in groups of 16, hold buffers in the area estimate,
+       timing budget corrected
+     - idle power check (planned, idle at most 15% of full load),
+       ``+test=filter`` (planned) and the first synthesis cell count by unit
+       (planned)

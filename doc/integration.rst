@@ -1,0 +1,176 @@
+Binnacle-DTU integration notes
+==============================
+
+``binnacle_dtu`` is one hardened ASAP7 block that traces the load and store
+accesses of the two cores of a cluster onto a 128-bit ATB master. Ports and
+registers are specified in ``interface.rst``, and behaviour and budgets in
+``specification.rst``.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - revision 1
+     - revision 2
+     - notes
+   * - ``clk``
+     - 1.08 GHz (925.9 ps)
+     - 1.125 GHz (888.9 ps)
+     - the cores' clock, with the same phase at the access and ATB ports.
+       Setup uncertainty 3% of the period, hold 8 ps.
+   * - ``reg_clk``
+     - 100 MHz
+     - 100 MHz
+     - asynchronous to ``clk``, synchronized inside
+   * - shift clock
+     - 100 MHz
+     - 100 MHz
+     - on both clock pins in scan shift
+
+The access ports and ATB must be driven and taken on ``clk`` itself, not on a
+divided or shifted copy, because the port budgets assume the same edge on both
+sides.
+
+Resets and sequencing
+---------------------
+
+``rst_n`` (core domain) and ``reg_rst_n`` (register side) are active low. They
+may be asserted at any time, without a clock, and are released synchronously
+inside the block three edges of their own clock after they rise. Either may be
+asserted alone.
+
+A typical start:
+
+#. Assert both resets, run both clocks for at least three cycles each.
+#. Release ``reg_rst_n`` and ``rst_n`` in either order.
+#. Program the ranges, ``TIMEOUT`` and ``ATB_ID`` through the register port.
+#. Set ``CTRL.ENABLE``. The first ATB packets are the two synchronization
+   packets, and accesses are traced from the cycle the write takes effect.
+
+To stop, clear ``CTRL.ENABLE`` and wait for ``STATUS.idle``, or raise
+``atb_afvalid`` and wait for ``atb_afready``. A reset of ``rst_n`` in
+mid-traffic withdraws any beat on ATB without it being taken, so the ATB sink
+should be reset with the unit or be able to drop a partial stream. A reset of
+``reg_rst_n`` alone leaves tracing running.
+
+Port timing
+-----------
+
+Budgets are fractions of the period of the port's clock, used outside the
+block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - direction
+     - outside
+     - driver and load assumed
+   * - ``acc0_*`` to ``acc3_*``
+     - in
+     - 45%
+     - ``BUFx2_ASAP7_75t_R``, 10 fF
+   * - ``atb_valid``, ``atb_data``, ``atb_bytes``, ``atb_id``,
+       ``atb_afready``
+     - out
+     - 40%
+     - 10 fF
+   * - ``atb_ready``, ``atb_afvalid``, ``atb_syncreq``
+     - in
+     - 40%
+     - ``BUFx2_ASAP7_75t_R``
+   * - ``reg_*``
+     - in and out
+     - 50% of ``reg_clk``
+     - ``BUFx2_ASAP7_75t_R``, 10 fF
+   * - ``scan_*``, ``test_mode``
+     - in and out
+     - 50% of the shift clock
+     - ``BUFx2_ASAP7_75t_R``, 10 fF
+
+Every access input goes straight into a flip-flop, or into the enable of a
+clock gate beside it, and every ATB output comes straight from a flip-flop.
+``reg_addr``, ``reg_wdata`` and ``reg_write`` must be held from the rise of
+``reg_req`` until ``reg_ack`` rises.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - functional
+     - scan shift
+   * - ``scan_en``
+     - 0
+     - 1, opens every clock gate
+   * - ``test_mode``
+     - 0
+     - 1, resets driven from the pins
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - unused (``scan_out`` toggles)
+     - eight chains, chain 0 on ``reg_clk``, chains 1 to 7 on ``clk``
+
+The chains are balanced by location. Their lengths and order are written by
+the flow with each revision's netlist. The SRAM macros are not in the chains
+and have no built-in test.
+
+ATB connection
+--------------
+
+The block is an ATB master with a 128-bit data bus, ``atb_bytes`` and
+``atb_id``, and the flush (``atb_afvalid``, ``atb_afready``) and
+synchronization (``atb_syncreq``) signals. It has no ``ATCLKEN``: connect it to
+a funnel or trace buffer running on ``clk``. At 16 bytes a cycle the sink must
+take a beat every cycle to sustain the full rate. When it does not, the unit
+holds up to 64 words in its FIFO and 32 in its packet buffer before the
+windows fill and accesses are dropped and counted. The source ID is set by the
+``ATB_ID`` register (reset value 0x10).
+
+Power
+-----
+
+One supply, ``VDD``, and ground, ``VSS``. The block's supply pins are its M9
+straps over their whole length, at the width and pitch given in the LEF, and
+the chip grid connects to them from above. M8 and M9 are used for
+power only, and signals stay on M1 to M7. The block's static IR drop is held to
+3% of the supply from its M9 pins down, and the chip's own drop to those pins
+adds to it.
+
+Hand-off views
+--------------
+
+Each revision is delivered with the same set of views, built by make from the
+routed database of that revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - contents
+   * - GDS
+     - full layout, kit cells and macros merged
+   * - LEF
+     - abstract with pins, obstructions on M1 to M7 and the M9 supply pins
+   * - Liberty
+     - timing model at SS, TT and FF
+   * - netlist
+     - routed Verilog netlist with scan stitched
+   * - SPEF
+     - extracted parasitics
+   * - SDC
+     - constraints for ``func`` and ``shift``
+
+Revision 2 keeps revision 1's pins, macros, grid and outline, so its LEF has
+the same size, pins and obstructions, and the chip can swap one revision for
+the other without changing its floorplan.
+
+Sign-off status
+---------------
+
+The sign-off status of each revision, with any open items and their figures,
+is kept in the README.
