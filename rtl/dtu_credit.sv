@@ -1,0 +1,122 @@
+// Byte credit pool between the head and the packet buffer, shared by backlog.
+module dtu_credit (
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic [3:0] lane_valid,
+  input  logic [6:0] credit_return,
+  input  logic [4:0] released,
+  input  logic [8:0] backlog0,
+  input  logic [8:0] backlog1,
+  output logic [1:0] allowance0,
+  output logic [1:0] allowance1,
+  output logic       pool_full
+);
+
+  localparam int POOL_BYTES   = 512;
+  localparam int RECORD_BYTES = 19;
+  localparam int FULL_WHOLE     = POOL_BYTES / RECORD_BYTES;  // 26
+  localparam int FULL_REMAINDER = POOL_BYTES % RECORD_BYTES;  // 18
+
+  // LANES CHARGED THIS CYCLE
+  logic [2:0] charged;
+
+  always_comb begin
+    charged = '0;
+    for (int lane = 0; lane < 4; lane++) begin
+      charged = charged + {2'b00, lane_valid[lane]};
+    end
+  end
+
+  // POOL
+  // The pool is held as whole records and a remainder in bytes. Charges come
+  // in whole records, so only the returned bytes need a carry into the whole
+  // count, and the allowance needs no divider in the head's cycle.
+  logic [4:0]        pool_whole;
+  logic [4:0]        pool_remainder;
+  logic [7:0]        refund;
+  logic [7:0]        remainder_sum;
+  logic [3:0]        carried;
+  logic signed [6:0] whole_next;
+  logic [7:0]        remainder_next;
+
+  assign refund        = {1'b0, credit_return} + {3'b0, released};
+  assign remainder_sum = {3'b0, pool_remainder} + refund;
+
+  always_comb begin
+    carried = '0;
+    for (int k = 1; k <= 9; k++) begin
+      if (remainder_sum >= 8'(k * RECORD_BYTES)) begin
+        carried = 4'(k);
+      end
+    end
+  end
+
+  assign whole_next     = $signed({2'b00, pool_whole}) + $signed({3'b000, carried}) - $signed({4'b0000, charged});
+  assign remainder_next = remainder_sum - 8'(RECORD_BYTES) * {4'b0000, carried};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pool_whole     <= 5'(FULL_WHOLE);
+      pool_remainder <= 5'(FULL_REMAINDER);
+    end else begin
+      pool_whole     <= whole_next[4:0];
+      pool_remainder <= remainder_next[4:0];
+    end
+  end
+
+  assign pool_full = pool_whole == 5'(FULL_WHOLE)
+                  && pool_remainder == 5'(FULL_REMAINDER)
+                  && lane_valid == '0;
+
+`ifndef SYNTHESIS
+  int pool_bytes;
+
+  assign pool_bytes = RECORD_BYTES * int'(whole_next) + int'(remainder_next);
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (whole_next >= 0 && pool_bytes <= POOL_BYTES)
+        else $error("credit pool out of range: %0d bytes", pool_bytes);
+    end
+  end
+`endif
+
+  // ALLOWANCE
+  // Records issued last cycle sit in C4 and are not yet charged to the pool,
+  // so they are taken off here.
+  logic [4:0] available;
+  logic [2:0] allowed;
+  logic       core0_first;
+
+  assign available   = pool_whole - {2'b00, charged};
+  assign allowed     = (pool_whole < {2'b00, charged}) ? 3'd0
+                     : (available > 5'd4)              ? 3'd4
+                     : available[2:0];
+  assign core0_first = backlog0 >= backlog1;
+
+  always_comb begin
+    case (allowed)
+      3'd4: begin
+        allowance0 = 2'd2;
+        allowance1 = 2'd2;
+      end
+      3'd3: begin
+        allowance0 = core0_first ? 2'd2 : 2'd1;
+        allowance1 = core0_first ? 2'd1 : 2'd2;
+      end
+      3'd2: begin
+        allowance0 = 2'd1;
+        allowance1 = 2'd1;
+      end
+      3'd1: begin
+        allowance0 = core0_first ? 2'd1 : 2'd0;
+        allowance1 = core0_first ? 2'd0 : 2'd1;
+      end
+      default: begin
+        allowance0 = 2'd0;
+        allowance1 = 2'd0;
+      end
+    endcase
+  end
+
+endmodule
