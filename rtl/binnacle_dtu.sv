@@ -155,6 +155,7 @@ module binnacle_dtu #(
   logic         flush_start;
   logic [1:0]   allowance  [2];
   logic [8:0]   backlog    [2];
+  logic [3:0]   issued;
   logic [1:0]   flush_done;
   logic [3:0]   lane_valid;
   logic [7:0]   lane_kind;
@@ -187,6 +188,7 @@ module binnacle_dtu #(
       .in_key        ({c1_key[2*core+1], c1_key[2*core]}),
       .allowance     (allowance[core]),
       .backlog       (backlog[core]),
+      .issued        (issued[2*core +: 2]),
       .sync_request  (sync_request),
       .flush_start   (flush_start),
       .flush_done    (flush_done[core]),
@@ -280,7 +282,7 @@ module binnacle_dtu #(
   dtu_credit u_credit (
     .clk           (clk),
     .rst_n         (core_rst_n),
-    .lane_valid    (lane_valid),
+    .issued        (issued),
     .credit_return (credit_return),
     .released      (released),
     .backlog0      (backlog[0]),

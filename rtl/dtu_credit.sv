@@ -2,7 +2,7 @@
 module dtu_credit (
   input  logic       clk,
   input  logic       rst_n,
-  input  logic [3:0] lane_valid,
+  input  logic [3:0] issued,
   input  logic [6:0] credit_return,
   input  logic [4:0] released,
   input  logic [8:0] backlog0,
@@ -17,13 +17,13 @@ module dtu_credit (
   localparam int FULL_WHOLE     = POOL_BYTES / RECORD_BYTES;  // 26
   localparam int FULL_REMAINDER = POOL_BYTES % RECORD_BYTES;  // 18
 
-  // LANES CHARGED THIS CYCLE
+  // RECORDS CHARGED THIS CYCLE
   logic [2:0] charged;
 
   always_comb begin
     charged = '0;
     for (int lane = 0; lane < 4; lane++) begin
-      charged = charged + {2'b00, lane_valid[lane]};
+      charged = charged + {2'b00, issued[lane]};
     end
   end
 
@@ -66,7 +66,7 @@ module dtu_credit (
 
   assign pool_full = pool_whole == 5'(FULL_WHOLE)
                   && pool_remainder == 5'(FULL_REMAINDER)
-                  && lane_valid == '0;
+                  && issued == '0;
 
 `ifndef SYNTHESIS
   int pool_bytes;
@@ -82,8 +82,8 @@ module dtu_credit (
 `endif
 
   // ALLOWANCE
-  // Records issued last cycle sit in C4 and are not yet charged to the pool,
-  // so they are taken off here.
+  // Records issued last cycle are charged to the pool only at this edge, so
+  // they are taken off here.
   logic [4:0] available;
   logic [2:0] allowed;
   logic       core0_first;

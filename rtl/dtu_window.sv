@@ -19,6 +19,7 @@ module dtu_window #(
   input  logic [19:0]  in_key,
   input  logic [1:0]   allowance,
   output logic [8:0]   backlog,
+  output logic [1:0]   issued,         // records issued last cycle, charged to the credit pool now
   input  logic         sync_request,
   input  logic         flush_start,
   output logic         flush_done,
@@ -390,7 +391,9 @@ module dtu_window #(
   assign overrun_clear = resync_possible && !restart && state_here == EMPTY && !(|(active & in_window));
   assign resync_key = (|active ? newer_key : last_key) + 10'd1;
   assign resync_distance = resync_key - head_key;
-  assign resync = overrun_clear && resync_distance < 10'd512;
+  // A key up to 256 behind the head is an older access still in flight, so the
+  // head stays; any other distance is a new position of the core.
+  assign resync = overrun_clear && resync_distance < 10'd768;
 
   // HEAD REGISTERS
   logic [9:0]      step_key;
@@ -792,6 +795,9 @@ module dtu_window #(
       lane_pipe[lane] = lane_record[lane][125];
     end
   end
+
+  // CREDIT CHARGE
+  assign issued = c4_valid;
 
   // STATUS
   assign busy = backlog != '0 || buffer_full || late_full || c4_valid[0] || lane_valid[0] || sync_pending || overflow_count != '0;
