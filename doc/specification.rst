@@ -262,15 +262,24 @@ flush starts only after ``atb_afvalid`` has been seen low.
 Credit
 ------
 
-The credit pool counts bytes between C3 and the packet buffer, 512 bytes when
-empty (the packet buffer's size). C3 charges every issued record 19 bytes (the
-longest packet). C6 returns the difference between 19 and the packet's length.
-The packet buffer returns the bytes of each word that leaves it. Each cycle the
-pool, as registered, is shared between the cores: with ``n = min(4, pool / 19)``
-records allowed, each core may issue two when ``n`` is 4, one each when ``n`` is
-2, and the core with the larger backlog (held slots) gets the odd one when ``n``
-is 3 or 1 (core 0 on a tie). A separate count of free FIFO words stops the
-packet buffer only while ATB stalls.
+The credit pool counts bytes between C3 and the packet buffer. It holds 640
+bytes when empty, the size of the packet buffer. Every record issued at C3 is
+charged 19 bytes, the longest packet. C6 registers the difference between 19
+and the packet's length, and the pool adds it at the end of the next cycle
+(C7). The packet buffer returns the bytes of a word in the cycle that the word
+leaves for the packer's output register. A record therefore holds 19 bytes of
+credit from C4 to C7 and its own length from C8 until its last word leaves the
+packet buffer.
+
+The window reports the records it issued one cycle later, so they reach the
+pool register at the end of C4. The allowance is taken from registers alone:
+the registered pool less 19 bytes for each record issued in the previous cycle.
+With ``n = min(4, (pool - 19 r) / 19)`` records allowed (``r`` records issued in
+the previous cycle, ``n`` zero when the difference is negative), each core may
+issue two when ``n`` is 4, one each when ``n`` is 2, and the core with the
+larger backlog (held slots) gets the odd one when ``n`` is 3 or 1 (core 0 on a
+tie). A separate count of free FIFO words stops the packet buffer only while
+ATB stalls.
 
 Packet format
 -------------
@@ -434,38 +443,51 @@ Sizes and margins
      - longest access packet: header, descriptor, two key bytes, strobes, a
        6-byte delta and 8 literal bytes
    * - credit pool
-     - 512 bytes
+     - 640 bytes
      - the packet buffer's size. If every packet is 19 bytes long, the whole
        pool can arrive in the packet buffer, so the buffer must hold it.
    * - packet buffer
-     - 32 words of 16 bytes
-     - set by the burst below
+     - 40 words of 16 bytes
+     - set by the burst below, and a multiple of 8 because the buffer is
+       banked by word index modulo 8
    * - trace FIFO
      - 64 words
      - two ``ram_64x64``. It fills only while ATB stalls, and holds 64 cycles
        of drain before the packet buffer stops.
 
 The sizing case is a 400-cycle burst of in-order accesses, four a cycle (two a
-core), each compressing to a 6-byte packet. That is 1,600 records and 9,604
-bytes (the first record of each core carries its full key), arriving at 24
-bytes a cycle against 16 drained, so the stream needs 601 beats of ATB. At the
-last access 1,039 records have left and 561 are still inside the unit. The
-windows can hold 512 of them, and the rest must wait compressed in C3 to C8
-and the packet buffer. Because C3 charges 19 bytes and C6 returns 13 three
-cycles later, about 150 bytes of the pool are tied up in charges at any time,
-so the packet buffer never fills in this burst and the pool, not the buffer,
-sets the window peak.
+core), each compressing to a 6-byte packet, with both heads already at the
+first keys of the burst, as in the testbench's workload run. That is 1,600
+records and 9,600 bytes, arriving at 24 bytes a cycle against 16 drained, so
+the stream needs 600 beats of ATB. At the last access 1,037 records have left
+and 563 are still inside the unit. The windows can hold 512 of them, and the
+rest must wait compressed in C3 to C8 and the packet buffer.
 
-``model/burst_model.py`` is a cycle model of this burst with the pipeline of
-this specification: classification at C2 against the registered head, the head
-passing up to two slots a cycle per core, the allowance rule of "Credit", the
-19-byte charge and its correction at C6, the packet buffer rule of "Packet
-buffer and trace FIFO", release with ``TIMEOUT`` at 1024, and overflow and
-full-key packets at their real lengths. It leaves out what the burst never
+The pool, not the packet buffer, sets the window peak. A record leaves the
+window only when the pool has 19 bytes for it, and the pool holds more than the
+bytes in the packet buffer: every record ties up 13 bytes beyond its length
+from C4 to C7, and the records in C7 and C8 tie up theirs. At about 2.7
+records a cycle that is some 140 bytes of charges in flight. Every 6 bytes of
+pool tied up this way, or taken away, keeps one more record in a window, so
+each cycle cut from the credit loop and each word added to the pool lowers the
+peak.
+
+``model/burst_model.py`` replays this burst cycle by cycle with the pipeline of
+the RTL: classification at C2 against the registered head, the head passing up
+to two slots a cycle per core, the allowance of "Credit", the refund from the
+C6 register, the packer's C7 and C8 stages with the partial-word rule, the
+packer's output register and the return of a leaving word's bytes, the trace
+FIFO's bypass and skid register, release with ``TIMEOUT`` at 1024, and overflow
+and full-key packets at their real lengths. It leaves out what the burst never
 reaches (bank buffers, late registers, filtered accesses, ATB stalls). It
 checks that no byte is lost, that the pool and packet buffer stay in range and
 that every core's records leave in key order, and it exits 1 when the chosen
-pool drops a record or a window peak exceeds 248 slots.
+pool drops a record or a window peak exceeds 248 slots. With ``--trace`` it
+prints the pool, charge, refund, bytes returned and held slots of every cycle.
+We compared these with the same signals of the RTL in the workload run, over
+the 607 cycles from the first charge. They agree in every cycle for the RTL,
+for the earlier RTL (32 words, ``--pool-words 32 --late-release``) and for a
+trial RTL without the refund register (``--early-return``).
 
 ``python3 model/burst_model.py`` gives:
 
@@ -478,31 +500,85 @@ pool drops a record or a window peak exceeds 248 slots.
      - window peak, core 0 and 1
      - packet buffer peak
      - last beat
-   * - 20 words
-     - 47
-     - 25
-     - 255, 255
-     - 5 words
-     - cycle 1288
    * - 24 words
-     - 15
-     - 9
+     - 31
+     - 17
      - 255, 255
-     - 10 words
-     - cycle 1288
+     - 7 words
+     - cycle 1289
    * - 32 words
      - 0
      - 0
-     - 247, 247
-     - 17 words
+     - 250, 250
+     - 15 words
+     - cycle 610
+   * - 40 words
+     - 0
+     - 0
+     - 239, 240
+     - 23 words
      - cycle 610
 
 With drops, the head stops at the empty slots of the dropped keys and waits
-for release, which is why those runs end near cycle 1288. The 32-word pool
-meets the burst with one slot to spare against the peak of 248, which is a
-thin margin. With ``--pool-words 34`` the peak is 245, while ``--cycles 410``
-gives 254 and ``--cycles 420`` drops 31 accesses. The burst test must confirm the peak on
-the RTL (``PEAK`` register).
+for release, which is why that run ends near cycle 1289. The credit loop was
+tried in three forms (window peak, core 0 and 1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - credit loop
+     - model option
+     - 32 words
+     - 40 words
+   * - a word's bytes returned one cycle after it leaves
+     - ``--late-release``
+     - 251, 252
+     - 240, 241
+   * - a word's bytes returned in the cycle it leaves (the RTL)
+     -
+     - 250, 250
+     - 239, 240
+   * - as above, and the refund taken from C6 without its register
+     - ``--early-return``
+     - 247, 247
+     - 236, 236
+
+- Returning a word's bytes from a register held 16 bytes for one more cycle.
+  The packer now drives ``released`` from its registers in the cycle the word
+  leaves, which gains up to two slots.
+- Without the refund register the path runs from the C5 registers through the
+  delta size, the packet length and the carry of the pool, and synthesis put it
+  297 ps over the 925.9 ps period, the worst path of the block. It gains only
+  three or four slots, so we keep the register.
+- With the refund register, a 32-word buffer gives 250 slots, over the limit.
+  We moved to 40 words and 640 bytes, which gives 240 with 8 slots of margin.
+  Synthesis counts 1,022 more flip-flops and about 4,300 more cells (61,841 to
+  66,134 for the block).
+
+With 40 words ``--cycles 410`` gives a peak of 246, ``--cycles 420`` gives 253
+and ``--cycles 425`` drops 4 accesses. The testbench's workload run reads the
+peak from the ``PEAK`` register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``window_peak_slots``
+     - ``drain_bytes_per_cycle``
+     - ``burst_overflow_records``
+     - ``empty_window_latency_cycles``
+   * - 32 words, bytes returned one cycle after the word leaves
+     - 252
+     - 16.00
+     - 0
+     - 13
+   * - 40 words, bytes returned in the cycle the word leaves
+     - 240
+     - 16.00
+     - 0
+     - 13
+
+These come from ``signoff run signoff/binnacle_dtu.toml --only bench``.
 
 RTL units
 ---------

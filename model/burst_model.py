@@ -9,8 +9,10 @@ SLOTS = 256
 RECORD_CHARGE = 19
 WORD_BYTES = 16
 FIFO_WORDS = 64
-CREDIT_RETURN_DELAY = 3   # C3 to C6
-PACKER_DELAY = 5          # C3 to the C8 write
+
+# PIPELINE, CYCLES AFTER THE C3 ISSUE
+REFUND_DELAY = 4          # C7, the C6 refund from its register
+PACKER_DELAY = 5          # C8, write into the packet buffer
 
 EMPTY, HELD, SKIP, LOST = range(4)
 
@@ -24,17 +26,19 @@ class ModelError(Exception):
 
 class Window:
 
-    def __init__(self, core, access_bytes):
+    def __init__(self, core, access_bytes, head=None):
         self.core = core
         self.access_bytes = access_bytes
         self.state = [EMPTY] * SLOTS
         self.key_of = [None] * SLOTS
-        self.head = None
+        self.head = head
         self.overrun = False
         self.newest_seen = None
         self.drops_pending = 0
         self.drops_total = 0
-        self.full_key_next = True
+        # A window that starts with a head has already sent a record, so the
+        # compressor knows the previous key.
+        self.full_key_next = head is None
         self.checkpoints = deque([None] * 4, maxlen=4)
         self.held = 0
         self.peak = 0
@@ -150,8 +154,130 @@ class Window:
         self.drops_total += 1
 
 
-def share(pool, backlog):
-    allowed = min(4, pool // RECORD_CHARGE)
+# C7 TO C9
+class Packer:
+
+    def __init__(self, words, late_release):
+        self.words = words
+        self.late_release = late_release
+        self.content = {}          # word index: [bytes, records ending in it]
+        self.write_word = 0
+        self.write_offset = 0
+        self.read_word = 0
+        self.due = False
+        self.word_valid = False
+        self.word = None
+        self.released = 0          # registered release, one cycle after the word leaves
+        self.peak_words = 0
+
+    def fill(self):
+        return self.write_word - self.read_word + (self.write_offset != 0)
+
+    def step(self, records, word_ready):
+        load_ready = not self.word_valid or word_ready
+        close = self.due and load_ready
+        head_full = self.read_word != self.write_word
+        load = load_ready and (head_full or self.due)
+
+        leaving = 0
+        word = None
+        if load:
+            word = self.content.pop(self.read_word)
+            leaving = WORD_BYTES if head_full else self.write_offset
+            if word[0] != leaving:
+                raise ModelError(f"word {self.read_word} leaves with {word[0]} bytes, counted {leaving}")
+
+        # C8 write, with the due word closed first
+        position = self.write_word + close
+        offset = 0 if close else self.write_offset
+        for record in records:
+            remaining = record["length"]
+            while remaining:
+                take = min(remaining, WORD_BYTES - offset)
+                entry = self.content.setdefault(position, [0, []])
+                entry[0] += take
+                offset += take
+                remaining -= take
+                if not remaining:
+                    entry[1].append(record)
+                if offset == WORD_BYTES:
+                    position += 1
+                    offset = 0
+
+        read_next = self.read_word + load
+        self.due = position == self.write_word and self.write_offset != 0 and read_next == self.write_word
+        self.write_word = position
+        self.write_offset = offset
+        self.read_word = read_next
+        self.word_valid = load or (self.word_valid and not word_ready)
+        if load:
+            self.word = word
+
+        if self.fill() > self.words:
+            raise ModelError(f"packet buffer overflow: {self.fill()} words")
+        self.peak_words = max(self.peak_words, self.fill())
+
+        released = self.released if self.late_release else leaving
+        self.released = leaving
+        return released
+
+    def empty(self):
+        return not self.content and not self.word_valid and self.write_offset == 0
+
+
+# C10 AND C11
+class TraceFifo:
+
+    def __init__(self):
+        self.macro = deque()
+        self.read_pending = None   # word read last cycle, at the macro outputs
+        self.word_ready = True
+        self.skid = deque()
+        self.atb_valid = False
+        self.output = None
+
+    def step(self, word_valid, word, atb_ready):
+        taken = self.output if self.atb_valid and atb_ready else None
+
+        accept = word_valid and self.word_ready
+        bypass_open = not self.macro and self.read_pending is None and len(self.skid) != 2
+        bypass = accept and bypass_open
+        write = accept and not bypass_open
+        read = bool(self.macro) and (not self.skid or (len(self.skid) == 1 and self.read_pending is None))
+
+        arrival = self.read_pending if self.read_pending is not None else (word if bypass else None)
+        if self.read_pending is not None and bypass:
+            raise ModelError("bypass word meets a read word")
+        if arrival is not None and len(self.skid) == 2:
+            raise ModelError("word arrives at a full skid register")
+
+        output_free = not self.atb_valid or atb_ready
+        load = output_free and (self.skid or arrival is not None)
+        if load:
+            if self.skid:
+                self.output = self.skid.popleft()
+                if arrival is not None:
+                    self.skid.append(arrival)
+            else:
+                self.output = arrival
+        elif arrival is not None:
+            self.skid.append(arrival)
+        self.atb_valid = load or not output_free
+
+        self.read_pending = self.macro.popleft() if read else None
+        if write:
+            if len(self.macro) == FIFO_WORDS:
+                raise ModelError("write into a full FIFO")
+            self.macro.append(word)
+        self.word_ready = len(self.macro) != FIFO_WORDS
+        return taken
+
+    def empty(self):
+        return not self.macro and self.read_pending is None and not self.skid and not self.atb_valid
+
+
+def share(pool, charged, backlog):
+    allowed = min(4, max(0, pool // RECORD_CHARGE - charged))
     first = 0 if backlog[0] >= backlog[1] else 1
     allowance = [0, 0]
     if allowed == 4:
@@ -164,16 +290,16 @@ def share(pool, backlog):
     return allowance
 
 
-def simulate(pool_words, accesses, access_bytes=6, timeout=1024, limit=20000):
+def simulate(pool_words, accesses, access_bytes=6, timeout=1024, heads=(None, None),
+             early_return=False, late_release=False, trace=None, limit=20000):
     pool_bytes = pool_words * WORD_BYTES
     pool = pool_bytes
-    windows = [Window(0, access_bytes), Window(1, access_bytes)]
+    windows = [Window(core, access_bytes, heads[core]) for core in range(2)]
+    packer = Packer(pool_words, late_release)
+    fifo = TraceFifo()
+    refund_delay = REFUND_DELAY - early_return
 
-    in_flight = {}            # issue cycle -> records
-    words = deque()           # packet buffer: [bytes, first cycle holding bytes, records ending here]
-    fifo = deque()
-    output = None
-    peak_words = 0
+    issued_at = {}            # issue cycle: records
     beats = []
     records_total = sum(len(keys) for cycle in accesses.values() for keys in cycle.values())
     overflow_records = 0
@@ -181,18 +307,17 @@ def simulate(pool_words, accesses, access_bytes=6, timeout=1024, limit=20000):
 
     for cycle in range(limit):
 
-        # ATB TAKES THE OUTPUT REGISTER
-        if output is not None:
-            beats.append((cycle, output))
-            output = None
+        held = [w.held for w in windows]
 
         # C2 CLASSIFY
         arriving = accesses.get(cycle - 2, {})
         c2 = [window.classify(arriving.get(core, [])) for core, window in enumerate(windows)]
 
-        # C3 HEAD AND CREDIT
-        backlog = [w.held for w in windows]
-        allowance = share(pool, backlog)
+        # C3 HEAD
+        # The pool register has not yet seen last cycle's issue, which the
+        # allowance takes off.
+        charged = len(issued_at.get(cycle - 1, []))
+        allowance = share(pool, charged, [w.held for w in windows])
         issued = []
         for core, window in enumerate(windows):
             writing = {slot for slot, key in c2[core]["writes"]}
@@ -201,49 +326,27 @@ def simulate(pool_words, accesses, access_bytes=6, timeout=1024, limit=20000):
                 raise ModelError("allowance exceeded")
             issued.extend(records)
         overflow_records += sum(1 for r in issued if r["kind"] == "overflow")
-        in_flight[cycle] = issued
+        issued_at[cycle] = issued
 
         # C2 WRITE, SLOT HELD WITH THE WRITE
         for core, window in enumerate(windows):
             window.commit(c2[core])
 
-        # PACKET BUFFER OUTPUT, ONE WORD A CYCLE
-        released = 0
-        if words:
-            head_word = words[0]
-            full = head_word[0] == WORD_BYTES
-            aged = head_word[1] <= cycle - 1
-            if (full or aged) and len(fifo) < FIFO_WORDS:
-                words.popleft()
-                released = head_word[0]
-                if not fifo:
-                    output = head_word
-                else:
-                    fifo.append(head_word)
-        if output is None and fifo:
-            output = fifo.popleft()
-
-        # C8 WRITE INTO THE PACKET BUFFER
-        for record in in_flight.get(cycle - PACKER_DELAY, []):
-            remaining = record["length"]
-            while remaining:
-                if not words or words[-1][0] == WORD_BYTES:
-                    words.append([0, cycle + 1, []])
-                take = min(remaining, WORD_BYTES - words[-1][0])
-                words[-1][0] += take
-                remaining -= take
-            words[-1][2].append(record)
-        peak_words = max(peak_words, len(words))
-        if len(words) > pool_words:
-            raise ModelError(f"packet buffer overflow at cycle {cycle}: {len(words)} words")
+        # C8 TO C11
+        word_valid, word = packer.word_valid, packer.word
+        released = packer.step(issued_at.get(cycle - PACKER_DELAY, []), fifo.word_ready)
+        taken = fifo.step(word_valid, word, True)
+        if taken is not None:
+            beats.append((cycle, taken))
 
         # CREDIT POOL
-        returned = sum(RECORD_CHARGE - r["length"]
-                       for r in in_flight.get(cycle - CREDIT_RETURN_DELAY, []))
-        pool = pool - RECORD_CHARGE * len(issued) + returned + released
+        refund = sum(RECORD_CHARGE - r["length"] for r in issued_at.get(cycle - refund_delay, []))
+        if trace is not None:
+            trace.append((cycle, pool, charged, refund, released, held[0], held[1]))
+        pool += refund + released - RECORD_CHARGE * charged
         if not 0 <= pool <= pool_bytes:
             raise ModelError(f"credit pool at {pool} bytes in cycle {cycle}")
-        in_flight.pop(cycle - PACKER_DELAY - 1, None)
+        issued_at.pop(cycle - PACKER_DELAY - 1, None)
 
         # RELEASE CHECKPOINTS
         quarter = timeout >> 2
@@ -253,18 +356,23 @@ def simulate(pool_words, accesses, access_bytes=6, timeout=1024, limit=20000):
 
         done = (cycle > max(accesses, default=0) + 2
                 and all(w.held == 0 and w.drops_pending == 0 for w in windows)
-                and not any(in_flight.values()) and not words and not fifo and output is None)
+                and not any(issued_at.values()) and packer.empty() and fifo.empty())
         if done:
             finish = cycle
             break
 
     if finish is None:
         raise ModelError(f"not drained after {limit} cycles")
+    if pool != pool_bytes:
+        raise ModelError(f"credit pool ends at {pool} of {pool_bytes} bytes")
 
     emitted = sum(len(w.emitted_keys) for w in windows)
     dropped = sum(w.drops_total for w in windows)
     if emitted + dropped != records_total:
         raise ModelError(f"{records_total} accesses, {emitted} emitted, {dropped} dropped")
+    sent = sum(r["length"] for c, word in beats for r in word[1])
+    if sent != sum(word[0] for c, word in beats):
+        raise ModelError("beats and packet lengths disagree")
     for window in windows:
         keys = window.emitted_keys
         for older, newer in zip(keys, keys[1:]):
@@ -275,10 +383,24 @@ def simulate(pool_words, accesses, access_bytes=6, timeout=1024, limit=20000):
         "dropped": dropped,
         "overflow_records": overflow_records,
         "peak": [w.peak for w in windows],
-        "peak_words": peak_words,
+        "peak_words": packer.peak_words,
         "drained": finish,
+        "drain_rate": drain_rate(beats),
         "beats": beats,
     }
+
+
+def drain_rate(beats):
+    # From the first beat to the first cycle without one, leaving out a last
+    # partial beat, as the testbench measures it.
+    run = []
+    for index, (cycle, word) in enumerate(beats):
+        if cycle != beats[0][0] + index:
+            break
+        run.append(word[0])
+    if run and run[-1] < WORD_BYTES:
+        run.pop()
+    return sum(run) / len(run) if run else 0.0
 
 
 def burst(cycles, starts):
@@ -289,12 +411,12 @@ def burst(cycles, starts):
     return accesses
 
 
-def trickle_latency(pool_words, spacing, count):
+def trickle_latency(pool_words, spacing, count, **pipeline):
     accesses = {spacing * n: {0: [n % KEYS]} for n in range(count)}
-    result = simulate(pool_words, accesses)
+    result = simulate(pool_words, accesses, **pipeline)
     latency = 0
     for beat_cycle, word in result["beats"]:
-        for record in word[2]:
+        for record in word[1]:
             if record["kind"] == "access":
                 valid_cycle = spacing * record["key"]
                 latency = max(latency, beat_cycle - valid_cycle + 1)
@@ -303,32 +425,46 @@ def trickle_latency(pool_words, spacing, count):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--pool-words", type=int, default=32)
+    parser.add_argument("--pool-words", type=int, default=40)
     parser.add_argument("--cycles", type=int, default=400)
     parser.add_argument("--bytes", type=int, default=6)
     parser.add_argument("--peak-limit", type=int, default=248)
+    parser.add_argument("--early-return", action="store_true",
+                        help="C6 refund reaches the pool without its register")
+    parser.add_argument("--late-release", action="store_true",
+                        help="packet buffer release reaches the pool one cycle after the word leaves")
+    parser.add_argument("--trace", action="store_true",
+                        help="print the pool and its inputs each cycle of the chosen burst")
     args = parser.parse_args()
+    pipeline = {"early_return": args.early_return, "late_release": args.late_release}
 
-    # core 1 starts near the top of the key space so that its keys wrap
-    starts = (0, 700)
+    # Keys of the testbench's burst. The heads already stand there after a
+    # warm-up, and core 1 runs half the key space away from core 0.
+    starts = (0, 512)
 
     try:
         print(f"burst: {args.cycles} cycles, 4 accesses a cycle, {args.bytes}-byte packets, "
               f"{RECORD_CHARGE} bytes charged at C3")
         print(f"{'pool words':>10} {'dropped':>8} {'overflow':>8} {'peak 0':>7} {'peak 1':>7} "
-              f"{'buffer':>7} {'drained':>8}")
+              f"{'buffer':>7} {'drained':>8} {'drain':>6}")
         chosen = None
-        for words in sorted({20, 24, 32, args.pool_words}):
-            result = simulate(words, burst(args.cycles, starts), args.bytes)
+        trace = []
+        for words in sorted({24, 32, 40, args.pool_words}):
+            result = simulate(words, burst(args.cycles, starts), args.bytes, heads=starts,
+                              trace=trace if words == args.pool_words else None, **pipeline)
             print(f"{words:>10} {result['dropped']:>8} {result['overflow_records']:>8} "
                   f"{result['peak'][0]:>7} {result['peak'][1]:>7} {result['peak_words']:>7} "
-                  f"{result['drained']:>8}")
+                  f"{result['drained']:>8} {result['drain_rate']:>6.2f}")
             if words == args.pool_words:
                 chosen = result
 
-        lone = trickle_latency(args.pool_words, 1, 1)
-        trickle = max(trickle_latency(args.pool_words, spacing, 8) for spacing in range(1, 9))
+        lone = trickle_latency(args.pool_words, 1, 1, **pipeline)
+        trickle = max(trickle_latency(args.pool_words, spacing, 8, **pipeline) for spacing in range(1, 9))
         print(f"latency: lone access {lone} cycles, trickle at spacings 1 to 8 at most {trickle} cycles")
+        if args.trace:
+            print(f"{'cycle':>6} {'pool':>5} {'charged':>7} {'refund':>6} {'release':>7} {'held 0':>6} {'held 1':>6}")
+            for row in trace:
+                print(" ".join(f"{value:>{width}}" for value, width in zip(row, (6, 5, 7, 6, 7, 6, 6))))
     except ModelError as error:
         print(f"ERROR: {error}")
         return 2

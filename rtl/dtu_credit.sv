@@ -12,10 +12,11 @@ module dtu_credit (
   output logic       pool_full
 );
 
-  localparam int POOL_BYTES   = 512;
-  localparam int RECORD_BYTES = 19;
-  localparam int FULL_WHOLE     = POOL_BYTES / RECORD_BYTES;  // 26
-  localparam int FULL_REMAINDER = POOL_BYTES % RECORD_BYTES;  // 18
+  // The pool must equal the packet buffer of dtu_packer (40 words of 16 bytes).
+  localparam int POOL_BYTES     = 640;
+  localparam int RECORD_BYTES   = 19;
+  localparam int FULL_WHOLE     = POOL_BYTES / RECORD_BYTES;  // 33
+  localparam int FULL_REMAINDER = POOL_BYTES % RECORD_BYTES;  // 13
 
   // RECORDS CHARGED THIS CYCLE
   logic [2:0] charged;
@@ -31,12 +32,12 @@ module dtu_credit (
   // The pool is held as whole records and a remainder in bytes. Charges come
   // in whole records, so only the returned bytes need a carry into the whole
   // count, and the allowance needs no divider in the head's cycle.
-  logic [4:0]        pool_whole;
+  logic [5:0]        pool_whole;
   logic [4:0]        pool_remainder;
   logic [7:0]        refund;
   logic [7:0]        remainder_sum;
   logic [3:0]        carried;
-  logic signed [6:0] whole_next;
+  logic signed [7:0] whole_next;
   logic [7:0]        remainder_next;
 
   assign refund        = {1'b0, credit_return} + {3'b0, released};
@@ -51,46 +52,41 @@ module dtu_credit (
     end
   end
 
-  assign whole_next     = $signed({2'b00, pool_whole}) + $signed({3'b000, carried}) - $signed({4'b0000, charged});
+  assign whole_next     = $signed({2'b00, pool_whole}) + $signed({4'b0000, carried}) - $signed({5'b00000, charged});
   assign remainder_next = remainder_sum - 8'(RECORD_BYTES) * {4'b0000, carried};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pool_whole     <= 5'(FULL_WHOLE);
+      pool_whole     <= 6'(FULL_WHOLE);
       pool_remainder <= 5'(FULL_REMAINDER);
     end else begin
-      pool_whole     <= whole_next[4:0];
+      pool_whole     <= whole_next[5:0];
       pool_remainder <= remainder_next[4:0];
     end
   end
 
-  assign pool_full = pool_whole == 5'(FULL_WHOLE)
+  assign pool_full = pool_whole == 6'(FULL_WHOLE)
                   && pool_remainder == 5'(FULL_REMAINDER)
                   && issued == '0;
 
-`ifndef SYNTHESIS
-  int pool_bytes;
-
-  assign pool_bytes = RECORD_BYTES * int'(whole_next) + int'(remainder_next);
-
+  // POOL RANGE
   always @(posedge clk) begin
     if (rst_n) begin
-      assert (whole_next >= 0 && pool_bytes <= POOL_BYTES)
-        else $error("credit pool out of range: %0d bytes", pool_bytes);
+      assert (whole_next >= 0 && RECORD_BYTES * int'(whole_next) + int'(remainder_next) <= POOL_BYTES)
+        else $error("credit pool out of range: %0d whole records and %0d bytes", whole_next, remainder_next);
     end
   end
-`endif
 
   // ALLOWANCE
   // Records issued last cycle are charged to the pool only at this edge, so
   // they are taken off here.
-  logic [4:0] available;
+  logic [5:0] available;
   logic [2:0] allowed;
   logic       core0_first;
 
-  assign available   = pool_whole - {2'b00, charged};
-  assign allowed     = (pool_whole < {2'b00, charged}) ? 3'd0
-                     : (available > 5'd4)              ? 3'd4
+  assign available   = pool_whole - {3'b000, charged};
+  assign allowed     = (pool_whole < {3'b000, charged}) ? 3'd0
+                     : (available > 6'd4)               ? 3'd4
                      : available[2:0];
   assign core0_first = backlog0 >= backlog1;
 

@@ -1,4 +1,4 @@
-// Packer: merges the packets into a byte stream held in a 32-word packet buffer.
+// Packer: merges the packets into a byte stream held in a 40-word packet buffer.
 module dtu_packer (
   input  logic         clk,
   input  logic         rst_n,
@@ -14,9 +14,32 @@ module dtu_packer (
   output logic         empty
 );
 
-  localparam int WORDS = 32;
+  // WORDS is a multiple of BANKS, so a word keeps its bank across the wrap.
+  // The credit pool of dtu_credit is WORDS x 16 bytes.
+  localparam int WORDS = 40;
   localparam int BANKS = 8;
   localparam int SPAN  = 6;   // words that one cycle can touch
+
+  // BUFFER POSITIONS
+  // A position is a word index below WORDS and a lap bit that tells a full
+  // buffer from an empty one.
+  typedef logic [6:0] position_t;
+
+  function automatic position_t step(input position_t position, input logic [2:0] count);
+    logic [6:0] sum;
+    sum = {1'b0, position[5:0]} + 7'(count);
+    if (sum >= 7'(WORDS)) begin
+      return {~position[6], 6'(sum - 7'(WORDS))};
+    end
+    return {position[6], sum[5:0]};
+  endfunction
+
+  // words from index on to word, modulo WORDS
+  function automatic logic [5:0] distance(input logic [5:0] word, input logic [5:0] index);
+    logic [6:0] difference;
+    difference = {1'b0, word} - {1'b0, index};
+    return difference[6] ? 6'(difference + 7'(WORDS)) : difference[5:0];
+  endfunction
 
   // C7 PAIRWISE MERGE
   logic         any_packet;
@@ -40,9 +63,9 @@ module dtu_packer (
   end
 
   // BUFFER POINTERS
-  logic [5:0] write_word;    // bit 5 tells a full buffer from an empty one
+  position_t  write_word;
   logic [3:0] write_offset;
-  logic [5:0] read_word;
+  position_t  read_word;
   logic       due;           // open head word already held bytes a cycle ago
   logic       any_pair;
 
@@ -51,17 +74,17 @@ module dtu_packer (
   // C8 WRITE POSITION
   // An open word that is due leaves only when the output register can take
   // it. Until then it keeps filling, so at most one word is ever partial and
-  // 512 bytes of credit always fit in 32 words.
+  // the whole credit pool always fits in the buffer.
   logic       load_ready;
   logic       close;
-  logic [5:0] start_word;
+  position_t  start_word;
   logic [3:0] start_offset;
   logic [6:0] second_offset;
   logic [6:0] end_offset;
 
   assign load_ready    = ~word_valid | word_ready;
   assign close         = due & load_ready;
-  assign start_word    = write_word + {5'd0, close};
+  assign start_word    = step(write_word, {2'd0, close});
   assign start_offset  = close ? 4'd0 : write_offset;
   assign second_offset = close ? {1'b0, pair_length[0]} : {3'd0, write_offset} + {1'b0, pair_length[0]};
   assign end_offset    = second_offset + {1'b0, pair_length[1]};
@@ -109,13 +132,11 @@ module dtu_packer (
     logic         selected;
     logic         word_enable;
     logic         word_clk;
-    logic [4:0]   distance;
 
     // The enable covers the seven words from the write word on, which holds
     // whether or not the open word closes this cycle.
-    assign distance    = 5'(j) - write_word[4:0];
-    assign word_enable = any_pair & (distance < 5'(SPAN + 1));
-    assign selected    = (5'(j) - start_word[4:0]) < 5'(SPAN);
+    assign word_enable = any_pair & (distance(6'(j), write_word[5:0]) < 6'(SPAN + 1));
+    assign selected    = distance(6'(j), start_word[5:0]) < 6'(SPAN);
     assign buffer[j]   = content;
 
     clock_gate u_word_gate (
@@ -135,16 +156,28 @@ module dtu_packer (
   end
 
   // WORD OUTPUT
-  logic       head_full;
-  logic       load;
-  logic       output_clk;
-  logic [5:0] read_word_next;
-  logic [5:0] write_word_next;
+  logic         head_full;
+  logic         load;
+  logic         output_clk;
+  logic [127:0] head_data;
+  position_t    read_word_next;
+  position_t    write_word_next;
 
   assign head_full       = read_word != write_word;
   assign load            = load_ready & (head_full | due);
-  assign read_word_next  = read_word + {5'd0, load};
-  assign write_word_next = start_word + {3'd0, end_offset[6:4]};
+  assign read_word_next  = step(read_word, {2'd0, load});
+  assign write_word_next = step(start_word, end_offset[6:4]);
+
+  // The select is written out, because an indexed read of 40 words leaves
+  // the unused indices undefined.
+  always_comb begin
+    head_data = '0;
+    for (int j = 0; j < WORDS; j++) begin
+      if (read_word[5:0] == 6'(j)) begin
+        head_data = buffer[j];
+      end
+    end
+  end
 
   clock_gate u_output_gate (
     .clk         (clk),
@@ -154,21 +187,23 @@ module dtu_packer (
   );
 
   always_ff @(posedge output_clk) begin
-    word_data  <= buffer[read_word[4:0]];
+    word_data  <= head_data;
     word_bytes <= head_full ? 4'd15 : write_offset - 4'd1;
   end
+
+  // The bytes of a leaving word go back to the pool at the same edge that
+  // loads the output register, which the pool does not cover.
+  assign released = load ? (head_full ? 5'd16 : {1'b0, write_offset}) : 5'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       word_valid   <= 1'b0;
-      released     <= '0;
       read_word    <= '0;
       write_word   <= '0;
       write_offset <= '0;
       due          <= 1'b0;
     end else begin
       word_valid   <= load | (word_valid & ~word_ready);
-      released     <= load ? (head_full ? 5'd16 : {1'b0, write_offset}) : 5'd0;
       read_word    <= read_word_next;
       write_word   <= write_word_next;
       write_offset <= end_offset[3:0];
@@ -178,19 +213,20 @@ module dtu_packer (
 
   assign empty = ~any_pair & (read_word == write_word) & (write_offset == 4'd0) & ~word_valid;
 
-`ifndef SYNTHESIS
-  logic [6:0] fill_next;
+  // BUFFER CHECKS
+  int fill_next;
 
-  assign fill_next = {1'b0, write_word_next - read_word_next} + {6'd0, end_offset[3:0] != 4'd0};
+  assign fill_next = int'(write_word_next[5:0]) - int'(read_word_next[5:0])
+                   + ((write_word_next[6] != read_word_next[6]) ? WORDS : 0)
+                   + int'(end_offset[3:0] != 4'd0);
 
   always @(posedge clk) begin
     if (rst_n) begin
-      assert (fill_next <= 7'(WORDS))
+      assert (fill_next <= WORDS)
         else $error("packet buffer overflow: %0d words", fill_next);
       assert (!due || (read_word == write_word && write_offset != 4'd0))
         else $error("due word is not the open head word");
     end
   end
-`endif
 
 endmodule

@@ -219,7 +219,7 @@ module dtu_trace_fifo (
 
   assign empty = (fifo_count == 7'd0) & ~read_pending & ~skid_filled & ~atb_valid;
 
-`ifndef SYNTHESIS
+  // SKID AND FIFO CHECKS
   always @(posedge clk) begin
     if (rst_n) begin
       assert (!arrival || skid_count != 2'd2)
@@ -230,6 +230,5 @@ module dtu_trace_fifo (
         else $error("write into a full FIFO");
     end
   end
-`endif
 
 endmodule
