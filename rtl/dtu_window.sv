@@ -128,9 +128,11 @@ module dtu_window #(
     end
   end
 
+  // While overrun, keys of later laps alias into the window, so every access
+  // is dropped as too far ahead, whatever its offset.
   for (genvar pipe = 0; pipe < 2; pipe++) begin : g_class
-    assign in_window[pipe] = offset[pipe][9:8] == 2'b00;
-    assign too_far[pipe] = offset[pipe][9:8] == 2'b01 || (overrun && offset[pipe][9]);
+    assign in_window[pipe] = offset[pipe][9:8] == 2'b00 && !overrun;
+    assign too_far[pipe] = offset[pipe][9:8] == 2'b01 || overrun;
     assign behind[pipe] = offset[pipe][9] && !overrun;
   end
 
@@ -326,22 +328,29 @@ module dtu_window #(
   // FORCED PASSING
   // Release and flush pass empty slots only before their target key. The
   // target itself was written, so its slot is held until the head emits it.
+  // An overrun window passes every empty slot on its way to the records held
+  // before the overrun, because no new access is taken until it resynchronizes.
   logic       release_valid;
   logic [9:0] release_distance;
   logic [9:0] flush_distance;
   logic       flush_live;
   logic       release_live;
+  logic       overrun_passing;
   logic       force_here;
   logic       force_ahead;
 
   assign flush_distance = flush_key - head_key;
   assign flush_live = flush_valid && flush_distance[9:8] == 2'b00;
   assign release_live = release_valid && timeout != '0;
-  assign force_here = (release_live && release_distance != '0) || (flush_live && flush_distance != '0);
-  assign force_ahead = (release_live && release_distance[7:1] != '0) || (flush_live && flush_distance[7:1] != '0);
+  assign overrun_passing = overrun && backlog != '0;
+  assign force_here = overrun_passing || (release_live && release_distance != '0) || (flush_live && flush_distance != '0);
+  assign force_ahead = overrun_passing || (release_live && release_distance[7:1] != '0) || (flush_live && flush_distance[7:1] != '0);
 
   // ISSUE
   // Synchronization, late and overflow records take the cycle alone, in that order.
+  // The overflow record waits while the window is overrun. Every access drops
+  // then, and an overflow record in each cycle would starve the held records.
+  logic       overflow_due;
   logic       special_pending;
   logic [1:0] window_credit;
   logic       can_issue;
@@ -349,12 +358,13 @@ module dtu_window #(
   logic       issue_late;
   logic       issue_overflow;
 
-  assign special_pending = sync_pending || late_full || overflow_count != '0;
+  assign overflow_due = overflow_count != '0 && !overrun;
+  assign special_pending = sync_pending || late_full || overflow_due;
   assign can_issue = allowance != '0 && !restart;
   assign window_credit = (special_pending || restart) ? 2'd0 : allowance;
   assign issue_sync = can_issue && sync_pending;
   assign issue_late = can_issue && !sync_pending && late_full;
-  assign issue_overflow = can_issue && !sync_pending && !late_full && overflow_count != '0;
+  assign issue_overflow = can_issue && !sync_pending && !late_full && overflow_due;
 
   // HEAD ADVANCE
   logic emit_here;
@@ -377,23 +387,19 @@ module dtu_window #(
   assign full_key_after = emit_ahead ? 1'b0 : (lost_ahead || full_key_ahead);
 
   // RESYNCHRONIZATION
-  // An overrun head at an empty slot, with nothing held or written, jumps to
-  // the key after the last one seen. The slots hold only skip and lost marks
-  // of the old window then, so they are cleared with the jump. When the last
-  // key seen is not ahead of the head, the head stays and only overrun clears.
-  logic       overrun_clear;
+  // An overrun head at an empty slot, with nothing held or buffered, jumps to
+  // the key after the last one seen, and overrun clears. The slots hold only
+  // skip and lost marks of the old window then, so they are cleared with the
+  // jump. Accesses at C2 in that cycle are dropped, so they never delay it.
+  // The head jumps even to a key that looks up to 256 behind it, because a
+  // stream that ran 768 to 1023 keys on during the overrun aliases there.
   logic       resync;
   logic       resync_possible;
   logic [9:0] resync_key;
-  logic [9:0] resync_distance;
 
   assign resync_possible = head_valid && overrun && backlog == '0 && !buffer_full;
-  assign overrun_clear = resync_possible && !restart && state_here == EMPTY && !(|(active & in_window));
+  assign resync = resync_possible && !restart && state_here == EMPTY;
   assign resync_key = (|active ? newer_key : last_key) + 10'd1;
-  assign resync_distance = resync_key - head_key;
-  // A key up to 256 behind the head is an older access still in flight, so the
-  // head stays; any other distance is a new position of the core.
-  assign resync = overrun_clear && resync_distance < 10'd768;
 
   // HEAD REGISTERS
   logic [9:0]      step_key;
@@ -441,7 +447,7 @@ module dtu_window #(
       overrun <= 1'b0;
       full_key_pending <= 1'b1;
     end else begin
-      overrun <= !overrun_clear && (overrun || (|far_drop));
+      overrun <= !resync && (overrun || (|far_drop));
       full_key_pending <= !head_valid || resync || full_key_after;
     end
   end
