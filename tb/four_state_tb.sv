@@ -14,7 +14,7 @@ module four_state_tb;
 
   initial forever #(CLK_PERIOD_NS / 2.0) clk = ~clk;
 
-  // The register clock starts at an odd phase so that its edges drift against clk.
+  // reg_clk starts at an odd phase, so its edges move against those of clk.
   initial begin
     #2.7;
     forever #(REG_CLK_PERIOD_NS / 2.0) reg_clk = ~reg_clk;

@@ -1,0 +1,29 @@
+# PROJECT CHECKS
+# No target names a built file as a prerequisite, so that make never rebuilds the layout under a
+# check. Each script fails on a missing input instead.
+LAYOUT_DIR ?= build/layout
+CHECK_THREADS := 4
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))' 2>/dev/null)
+
+.PHONY: four-state scan-shift idle-power clock-report
+
+four-state:
+	SIM_RUN='$(SIM_RUN)' scripts/four_state.sh $(RTL_FILES)
+
+scan-shift:
+	SIM_RUN='$(SIM_RUN)' python3 -B scripts/scan_shift.py --netlist $(LAYOUT_DIR)/$(TOP).v \
+	    --chains $(LAYOUT_DIR)/scan_chains.txt
+
+idle-power:
+	SIM_RUN='$(SIM_RUN)' python3 -B scripts/idle_power.py --netlist $(LAYOUT_DIR)/$(TOP).v \
+	    --def $(LAYOUT_DIR)/$(TOP).def --timer $(PNR) --threads $(CHECK_THREADS) $(BENCH_FILES)
+
+clock-report:
+	@mkdir -p build/checks
+	@LAYOUT_DIR=$(LAYOUT_DIR) $(PNR) -exit -no_splash -threads $(CHECK_THREADS) scripts/clock_report.tcl \
+	    > build/checks/clock_report.log 2>&1; \
+	status=$$?; \
+	grep -E '^(FIGURE|PASS|FAIL|clock-report)' build/checks/clock_report.log; \
+	if [ $$status -ne 0 ] || [ "$$(tail -1 build/checks/clock_report.log)" != PASS ]; then \
+	    echo "clock-report: no pass, see build/checks/clock_report.log"; exit 1; \
+	fi
