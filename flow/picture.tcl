@@ -1,0 +1,11 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+# The supply mesh covers the die and hides the cells, so the picture leaves it out.
+save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $::env(PICTURE_PNG)
