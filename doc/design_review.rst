@@ -4,9 +4,16 @@ Binnacle-DTU design review
 The architecture was reviewed before design work by working concrete cases
 through it: burst and trickle traffic, stalls, resets and flushes, the timing
 budgets at both clocks, the floorplan areas and routing layers, and the power
-of the macros. Every fault below was shown with its failing case and is fixed
-in the specification. The last column names the test or run that covers it.
-Bench runs are marked planned until the testbench has them.
+of the macros. Each fault in rows R1 to R12 was shown with its failing case
+and is fixed in the specification. Rows R13 to R15 are faults of the
+specification found later in simulation and in the RTL, and two of them stay
+open as known weaknesses.
+
+The last column names the test or run that covers each row, and runs that do
+not exist yet are marked planned. The testbench's twelve runs (``workload``,
+``latency``, ``out_of_order``, ``same_parity``, ``overrun``, ``filter``,
+``backpressure``, ``flush_sync``, ``resets``, ``directed``, and ``random`` with
+seeds 1 and 2) all pass on the current RTL.
 
 .. list-table::
    :header-rows: 1
@@ -24,11 +31,12 @@ Bench runs are marked planned until the testbench has them.
        cycle, so a credit of free FIFO words never stops the head and bytes
        are lost uncounted.
      - high
-     - 32-word packet buffer ahead of the FIFO, byte credit between C3 and that
-       buffer (19 bytes charged at C3, corrected at C6), FIFO space checked
-       only for ATB stalls, credit shared by backlog
-     - ``model/burst_model.py`` (run, no drop, peak 247 of 248 slots) and
-       ``+test=workload`` (planned, overflow records and ``PEAK``)
+     - 40-word packet buffer ahead of the FIFO, byte credit of 640 bytes
+       between C3 and that buffer (19 bytes charged at C3, corrected at C6),
+       FIFO space checked only for ATB stalls, credit shared by backlog
+     - ``model/burst_model.py`` (no drop, peak 240 of 248 slots) and
+       ``+test=workload`` (no overflow record, ``PEAK`` 240, 16.00 bytes a
+       cycle)
    * - R2
      - Holding a partial word until the pipeline behind it is empty puts key 0
        of a trickle (keys at cycles 0, 3 and 6) on ATB at cycle 17 or later.
@@ -36,8 +44,8 @@ Bench runs are marked planned until the testbench has them.
      - high
      - a word leaves when full or one cycle after its first byte, byte count
        per word, bypass past the empty FIFO
-     - ``+test=latency`` (planned, lone access and trickles at spacings 1 to
-       8) and the burst model (run, 12 cycles)
+     - ``+test=latency`` (13 cycles for lone accesses and trickles at
+       spacings 1 to 8) and the burst model (13 cycles)
    * - R3
      - With a registered ``atb_ready``, a FIFO read issued in the cycle ready
        falls is overwritten before it is captured and one word is lost.
@@ -45,8 +53,8 @@ Bench runs are marked planned until the testbench has them.
      - high
      - two-word skid register after the FIFO read, a read issued only when
        the skid has room for every read in flight
-     - ``+test=backpressure`` (planned, random and single-cycle drops of
-       ``atb_ready``) and ``+test=workload`` (planned, 16 bytes a cycle)
+     - ``+test=backpressure`` (random and alternate-cycle drops of
+       ``atb_ready``) and ``+test=workload`` (16.00 bytes a cycle)
    * - R4
      - Lane 0 misses and replaces cache entry p holding V while lane 1 of the
        same core and cycle carries V and hits p. The decoder applies lane 0's
@@ -54,8 +62,8 @@ Bench runs are marked planned until the testbench has them.
      - high
      - lane 1 never matches the entry lane 0 replaces, a lane 1 value equal to
        lane 0's is sent as index p, a lane 1 miss goes to p+1
-     - ``+test=directed`` (planned, evicted value in the next lane and the
-       next cycle)
+     - ``+test=directed`` (evicted value in the next lane and the next
+       cycle)
    * - R5
      - A copy loop sends same-parity pairs (keys 100 and 102, then 104 and
        106). The one-record bank buffer drops 106, its slot stays empty and
@@ -64,8 +72,9 @@ Bench runs are marked planned until the testbench has them.
      - a bank-buffer drop marks its slot lost and the head passes it at once.
        The buffer depth is part of the requirements, so such drops are
        counted, not prevented.
-     - Murphi pipeline model (``model_checking.rst``) and ``+test=same_parity``
-       (planned)
+     - Murphi pipeline model (``model_checking.rst``) and
+       ``+test=same_parity`` (copy loop, two drops in every eight keys, no
+       record waits over 100 cycles)
    * - R6
      - After a long ATB stall the window overruns, keys 512 ahead are taken as
        late, and the head waits about 380 cycles on slots whose accesses were
@@ -75,7 +84,8 @@ Bench runs are marked planned until the testbench has them.
      - window of offsets 0 to 255, no late keys while overrun, head
        resynchronized at an empty slot with nothing held, head taken from the
        first access after enable and reset
-     - Murphi message model, ``+test=overrun`` and ``+test=resets`` (planned)
+     - Murphi message model, ``+test=overrun`` (key wrap, 1,000-cycle ATB
+       stall, enable in mid-traffic) and ``+test=resets``
    * - R7
      - A wait timer restarted at every gap makes record 9 wait about 204
        cycles with misses at keys 0 and 8 and a timeout of 100, and the nth
@@ -84,7 +94,7 @@ Bench runs are marked planned until the testbench has them.
      - release timed per record through a four-entry checkpoint queue per
        core
      - Murphi message model (every record leaves within the timeout, credit
-       permitting) and ``+test=out_of_order`` (planned, periodic late keys)
+       permitting) and ``+test=out_of_order`` (periodic late keys)
    * - R8
      - A flush with an idle window sends the head ahead of the cores, so the
        next accesses are late or too far ahead. With sparse traffic the head
@@ -92,8 +102,8 @@ Bench runs are marked planned until the testbench has them.
      - high
      - flush latches the newest accepted key per core and forced release stops
        there. Release never passes a key that has not been written.
-     - Murphi message model and ``+test=flush_sync`` (planned, idle window,
-       traffic, ``atb_ready`` low)
+     - Murphi message model and ``+test=flush_sync`` (idle window, traffic,
+       ``atb_ready`` low)
    * - R9
      - A gate near the clock root, enabled from ``accN_valid`` or
        ``atb_ready``, sees the clock 150 to 250 ps early. After the port
@@ -129,5 +139,36 @@ Bench runs are marked planned until the testbench has them.
      - slot state gated in groups of 16, hold buffers in the area estimate,
        timing budget corrected
      - idle power check (planned, idle at most 15% of full load),
-       ``+test=filter`` (planned) and the first synthesis cell count by unit
-       (planned)
+       ``+test=filter`` and the synthesis cell count by unit (``make synth``,
+       1,229 flip-flops and 28 clock gates a window)
+   * - R13
+     - After a long ATB stall every drop made an overflow record, which took
+       the issue slot ahead of the 256 held records, and the head then stayed
+       at a key that looked only 102 keys ahead, because a key of a later lap
+       cannot be told from one in the window. The overrun run lost 801
+       accesses a core.
+     - high
+     - an overrun window drops every access, passes its empty slots as lost
+       while records are held, holds its overflow record back, and then
+       resynchronizes to the key after the newest one seen
+     - ``+test=overrun`` (1,000-cycle stall). Stalls of about 1,150 cycles
+       (no drop from 200 cycles after) and 1,500 cycles (overrun clears)
+       are planned, and so is the message model with this rule.
+   * - R14
+     - Resynchronizing to the key after the last access moves the head back
+       when that access is a straggler older than the head.
+     - low
+     - none. The head always jumps, because a stream that ran 768 to 1,023
+       keys on during the overrun aliases to a key behind the head, and only
+       the jump puts the head in front of it again. Listed as a known
+       weakness.
+     - not covered
+   * - R15
+     - A record in the bank buffer whose key the head has passed is sent as
+       late. The head never passes an empty slot that the buffer holds, so
+       such a record always repeats a key whose slot was taken, and a
+       duplicate leaves as a late record.
+     - low
+     - none yet. Dropping and counting it would be correct, and the RTL
+       still sends it as late. Listed as a known weakness.
+     - not covered

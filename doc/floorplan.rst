@@ -19,6 +19,11 @@ multiple of 0.432 um (sites and M5 tracks). The die has a margin of 2.16 um
 around the core. A change in the cell count moves every coordinate below in
 proportion, except the fixed gaps.
 
+Synthesis of the current RTL gives about 10,770 um2 of standard cells with the
+flip-flops at their scan size, plus 2,715 um2 of macros. At 53% that is about
+25,400 um2, a core of about 193 x 132 um. The positions below are still given
+at the 180 x 120 um estimate and scale with the outline.
+
 Macros
 ------
 
@@ -110,15 +115,22 @@ where the pins and macros pull them, which at the estimate should be:
    * - registers and register port
      - south-west corner, beside the ``reg_*`` pins
    * - slot state, C4 registers and head of each core
-     - that core's gap, with the bank buffers and classification just inside
-       the middle band
+     - that core's gap, with the bank buffer, late register and
+       classification just inside the middle band
    * - compressor
      - middle band between the window rows, lanes 0 and 1 north, 2 and 3
        south
-   * - packer and packet buffer
+   * - packer and 40-word packet buffer
      - east of the window rows, up to the FIFO macros
    * - FIFO control, skid, byte counts, ATB output
      - east of the FIFO macros, beside the ATB pins
+
+One core's window logic is about 1,100 um2 in synthesis (1,229 flip-flops at
+their scan size and about 6,300 other cells), against 941 um2 in its gap (28 x
+33.6 um). At the starting utilization about half of it fits in the gap, and
+the rest lies in the middle band beside it, which is why the classification
+and the buffers are expected there. The packer with its packet buffer is the
+largest unit, about 4,700 um2 with 5,892 flip-flops.
 
 The first placement's run record shows where they landed, with the
 utilization of the gaps.

@@ -24,7 +24,9 @@ Clocks
    * - ``reg_clk``
      - 100 MHz
      - 100 MHz
-     - asynchronous to ``clk``, synchronized inside
+     - asynchronous to ``clk``, synchronized inside. Its period must stay
+       within the ratio to ``clk`` that the specification gives ("Clocks and
+       reset").
    * - shift clock
      - 100 MHz
      - 100 MHz
@@ -47,14 +49,19 @@ A typical start:
 #. Assert both resets, run both clocks for at least three cycles each.
 #. Release ``reg_rst_n`` and ``rst_n`` in either order.
 #. Program the ranges, ``TIMEOUT`` and ``ATB_ID`` through the register port.
+   The first request is acknowledged only after the guard that follows a
+   core-domain reset. Write a range's base and low limit words before the
+   word that sets its ``EN`` bit, because they have no reset value.
 #. Set ``CTRL.ENABLE``. The first ATB packets are the two synchronization
    packets, and accesses are traced from the cycle the write takes effect.
 
 To stop, clear ``CTRL.ENABLE`` and wait for ``STATUS.idle``, or raise
-``atb_afvalid`` and wait for ``atb_afready``. A reset of ``rst_n`` in
-mid-traffic withdraws any beat on ATB without it being taken, so the ATB sink
-should be reset with the unit or be able to drop a partial stream. A reset of
-``reg_rst_n`` alone leaves tracing running.
+``atb_afvalid`` and wait for ``atb_afready``. The flush does not wait for an
+overflow record that has not yet issued, so software that needs the drop
+count of the last accesses waits for ``STATUS.idle`` as well. A reset of
+``rst_n`` in mid-traffic withdraws any beat on ATB without it being taken, so
+the ATB sink should be reset with the unit or be able to drop a partial
+stream. A reset of ``reg_rst_n`` alone leaves tracing running.
 
 Port timing
 -----------
@@ -127,9 +134,10 @@ The block is an ATB master with a 128-bit data bus, ``atb_bytes`` and
 synchronization (``atb_syncreq``) signals. It has no ``ATCLKEN``: connect it to
 a funnel or trace buffer running on ``clk``. At 16 bytes a cycle the sink must
 take a beat every cycle to sustain the full rate. When it does not, the unit
-holds up to 64 words in its FIFO and 32 in its packet buffer before the
+holds up to 64 words in its FIFO and 40 in its packet buffer before the
 windows fill and accesses are dropped and counted. The source ID is set by the
-``ATB_ID`` register (reset value 0x10).
+``ATB_ID`` register (reset value 0x10). ``atb_syncreq`` is answered with a
+synchronization packet for each core also while ``CTRL.ENABLE`` is 0.
 
 Power
 -----

@@ -139,11 +139,15 @@ The requester raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
 ``reg_wdata`` and holds them until ``reg_ack`` rises. It then lowers ``reg_req``,
 and ``reg_ack`` falls some cycles later. The next request may be raised once
 ``reg_ack`` is low. A request raised while ``reg_ack`` is still high waits.
+The handshake holds for the range of ``reg_clk`` periods given in the
+specification ("Clocks and reset"), which also says what a reset of either
+side alone does to it.
 
 Registers
 ---------
 
-Addresses are byte addresses of 32-bit registers. An address not listed reads 0
+Addresses are byte addresses of 32-bit registers and match only in full,
+bits 1:0 included. An address not listed, an unaligned one among them, reads 0
 and ignores writes, and is acknowledged. Bits not listed read 0.
 
 .. list-table::
@@ -160,13 +164,16 @@ and ignores writes, and is acknowledged. Bits not listed read 0.
      - 0 ``ENABLE``
      - rw
      - 0
-     - accesses are accepted at C0 only while set; a rise clears the window
-       state and queues a synchronization packet for each core
+     - accesses are accepted at C0 only while set. A write that takes it from
+       0 to 1 restarts the windows (the specification's "Restart"), clears
+       ``DROPS0``, ``DROPS1`` and ``PEAK``, and queues a synchronization packet
+       for each core
    * - 0x0004
      - ``STATUS``
-     - 0 enabled, 1 flush in progress, 2 core 0 overrun, 3 core 1 overrun,
-       4 core 0 head valid, 5 core 1 head valid, 6 idle (nothing held, credit
-       pool full, FIFO and output stage empty)
+     - 0 enabled, 1 flush in progress (from the start of the flush until
+       ``atb_afready``), 2 core 0 overrun, 3 core 1 overrun, 4 core 0 head
+       valid, 5 core 1 head valid, 6 idle (nothing held or pending in the
+       windows, credit pool full, packer, FIFO and output stage empty)
      - ro
      - 0x40
      -
@@ -175,8 +182,9 @@ and ignores writes, and is acknowledged. Bits not listed read 0.
      - 15:0
      - rw
      - 1024
-     - release timeout in ``clk`` cycles; 0 disables release. The quarter tick
-       comes every ``TIMEOUT[15:2]`` cycles
+     - release timeout in ``clk`` cycles. The quarter tick comes every
+       ``TIMEOUT[15:2]`` cycles, so 1 to 3 give no tick. 0 disables release,
+       also for a target already queued
    * - 0x000C
      - ``ATB_ID``
      - 6:0
@@ -188,7 +196,8 @@ and ignores writes, and is acknowledged. Bits not listed read 0.
      - 31:0
      - ro
      - 0
-     - accesses of core 0 dropped since reset or enable, saturating
+     - accesses of core 0 dropped since reset or the last rise of
+       ``CTRL.ENABLE``, saturating at 0xFFFF_FFFF
    * - 0x0014
      - ``DROPS1``
      - 31:0
@@ -200,14 +209,15 @@ and ignores writes, and is acknowledged. Bits not listed read 0.
      - 8:0 core 0, 24:16 core 1
      - ro
      - 0
-     - highest number of held slots of each core's window since reset or
-       enable
+     - highest number of held slots of each core's window since reset or the
+       last rise of ``CTRL.ENABLE``
    * - 0x0100 + 16n
      - ``RANGEn_BASE_LO``
      - 31:0
      - rw
      - none
-     - base address bits 31:0 of range n (n = 0 to 7)
+     - base address bits 31:0 of range n (n = 0 to 7). The base and limit
+       words are not reset and read an unknown value until written
    * - 0x0104 + 16n
      - ``RANGEn_BASE_HI``
      - 15:0
@@ -268,32 +278,50 @@ is correct, and the testbench must accept both.
    * - two traced accesses of one core with keys of the same parity in one
        cycle
      - pipe 0 is written first and pipe 1 waits in the bank buffer. If the
-       buffer is already full, the buffered record is written, pipe 0 takes
-       the buffer and pipe 1 is dropped and counted, its slot marked lost if
-       empty.
+       buffer already holds a record of that bank, the buffered record is
+       written, pipe 0 takes the buffer and pipe 1 is dropped and counted, its
+       slot marked lost if empty.
    * - the same key twice while the first is in the window, in the bank buffer
        or being written
      - the first is kept and the second is dropped and counted. The slot is
-       not marked lost. Within one cycle, pipe 0 is the first.
+       not marked lost. Within one cycle the bank buffer comes first, then
+       pipe 0, then pipe 1.
    * - the same key again after the head has passed it
      - the second is late and goes through the late register with its full
        key (or is dropped and counted if the register is full)
    * - a filtered and a traced access with the same key
-     - the first to reach its slot sets it (skip or held), and the second is
-       dropped and counted
+     - the first to reach its slot sets it (skip or held). A traced second
+       access is dropped and counted, and a filtered one is ignored.
+   * - the first accesses of a core after reset or enable, on both pipes in
+       one cycle
+     - the older key (modulo 1024) becomes the head, and the other access is
+       classified against it
+   * - an access of a core whose window is overrun
+     - dropped and counted, also when its key lies in the window or behind
+       the head
    * - a late access and window records of the same core in one cycle
      - the late record goes first, alone in the core's first lane, and the
-       window records follow from the next cycle. A second late access that
-       finds the late register full is dropped and counted.
-   * - an access written to slot head or head+1 in the cycle the head looks
-       at it
-     - the slot counts as held, so the head waits (also in release and
-       flush) and emits the record in the next cycle
+       window records follow from the next cycle
+   * - two late accesses of one core in one cycle, or a late access while the
+       late register is full
+     - the register takes one, in the order bank buffer, pipe 0, pipe 1, and
+       the other is dropped and counted. A late access in the cycle that the
+       late record issues is dropped and counted.
+   * - an access at C2 with the key of slot head or head+1 in the cycle the
+       head looks at an empty slot there
+     - the head does not pass the slot in that cycle (also in release, flush
+       and overrun). A traced access written there is emitted from the next
+       cycle, and a filtered one is passed as skip. A dropped one delays a
+       forced pass by one cycle.
    * - an access for key head+256 in the cycle the head passes slot head
      - classified against the head as it stood, so it is too far ahead,
        dropped and counted, and the window is overrun
    * - a record in the bank buffer whose key the head has passed
-     - treated as late
+     - treated as late and sent with its full key. This happens only to a
+       repeated key whose slot was already taken.
+   * - drops during the cycle an overflow record issues
+     - the record carries the count as it stood before that cycle, and these
+       drops start the next count
    * - records of both cores in one cycle
      - core 0's packets come first in the stream, lane order 0 to 3. Credit is
        shared as the specification's "Credit" says.
@@ -317,10 +345,11 @@ is correct, and the testbench must accept both.
      - the value of one cycle between the rise of ``reg_req`` and the rise of
        ``reg_ack`` (free which)
    * - ``atb_afvalid`` during traffic
-     - the flush targets are the newest keys accepted at C0 up to the cycle
-       ``atb_afvalid`` is seen. Accesses accepted later are traced as usual and
-       may leave before or after ``atb_afready`` (free). ``atb_afready`` waits
-       for ATB while ``atb_ready`` is low.
+     - the record of every access accepted at C0 up to the cycle after
+       ``atb_afvalid`` rises leaves before ``atb_afready``. Accesses accepted later are traced
+       as usual and may leave before or after it (free), and so may an
+       overflow or synchronization record still waiting to issue.
+       ``atb_afready`` waits for ATB while ``atb_ready`` is low.
    * - ``atb_syncreq`` during traffic
      - one synchronization packet for each core at the next head issue. Packets
        issued before it are encoded against the old history and those after
@@ -330,11 +359,17 @@ is correct, and the testbench must accept both.
      - both are carried out. The synchronization packets may leave before or
        after ``atb_afready`` (free).
    * - a register request while ``rst_n`` is low
-     - not acknowledged. It waits and is carried out once the core domain
-       leaves reset, on the reset values.
+     - not acknowledged. It waits and is carried out on the reset values, 63
+       ``clk`` cycles after the core domain leaves reset or later.
+   * - ``rst_n`` low during a register transfer
+     - ``reg_ack`` rises once. The access is carried out before the reset,
+       after it (as in the row above), or both (free which), and never in
+       part. It is not carried out again once its acknowledge has reached the
+       requester.
    * - a register request while ``reg_rst_n`` is low
      - ignored, with ``reg_ack`` low. A request still high when reset ends is
-       taken as a new request.
+       taken as a new request, no earlier than two ``reg_clk`` cycles after
+       it.
    * - ``reg_rst_n`` low during a transfer
      - the access is carried out completely or not at all (free which), never
        in part. The acknowledge is discarded. If the requester repeats it after
@@ -348,6 +383,9 @@ is correct, and the testbench must accept both.
    * - ``atb_afvalid`` still high when ``rst_n`` ends
      - taken as a new flush, completed once the empty unit has nothing to
        send
+   * - ``atb_syncreq`` still high when ``rst_n`` ends
+     - taken as one new request. A synchronization packet for each core
+       follows, also while ``CTRL.ENABLE`` is 0.
    * - an access in the first cycle after ``rst_n`` ends
      - not accepted, because ``CTRL.ENABLE`` is 0 after reset
    * - an access in the first cycle after ``CTRL.ENABLE`` takes effect

@@ -31,30 +31,46 @@ Clocks and reset
      - 10 ns
      - the register-port requester side
 
+The register port is specified for a ``reg_clk`` period of 2 to 21 ``clk``
+periods (10.8 at revision 1 and 11.25 at revision 2). The range follows from
+the 63-cycle guard after a core-domain reset (below), together with the three
+``reg_clk`` cycles for which the requester side stays in reset after
+``reg_rst_n`` rises.
+
 ``rst_n`` and ``reg_rst_n`` are active low and asserted asynchronously at the
 pin. Each passes through its own ``reset_synchronizer`` (three stages) and is
 synchronous inside its domain. ``test_mode`` takes the synchronizer out of the
-path so that scan controls the reset. Data registers have no reset.
+path so that scan controls the reset. Data registers have no reset. Valid bits
+and control state have one, including ``c1_traced``.
 
 A reset of ``clk`` alone (``rst_n`` low, ``reg_rst_n`` high):
 
 - clears every control register of the core domain. ``CTRL.ENABLE`` returns to
   0, range enables return to 0, the timeout and ATB ID return to their reset
-  values, and the drop counters clear.
-- clears the window state (slot states, bank buffers, late registers, heads),
-  the compressor histories, the credit pool (to full), the packet buffer, the
-  trace FIFO pointers and the ATB output stage. ``atb_valid`` and
-  ``atb_afready`` are low during reset and in the first cycle after it.
-- holds the clock-side half of the register handshake in reset, so a register
-  request waits, unacknowledged, until the reset ends and is then carried out.
+  values, and ``DROPS0``, ``DROPS1`` and ``PEAK`` clear. The range base and
+  limit words keep whatever they held.
+- clears the window state (slot states, bank buffer, late register, heads),
+  the compressor histories (as a synchronization packet does), the credit pool
+  (to full), the packet buffer, the trace FIFO pointers and the ATB output
+  stage. ``atb_valid`` and ``atb_afready`` are low during reset and in the
+  first cycle after it.
+- holds the clock side of the register handshake in reset. A register request
+  waits, unacknowledged, and is carried out on the reset values once the reset
+  has ended and 63 further ``clk`` cycles have passed. The clock side starts
+  no access during those 63 cycles, because an acknowledge that the reset cut
+  short can still reach the requester within three ``reg_clk`` periods, and
+  the request it answered must not be carried out a second time.
 - Accesses are not accepted during reset, nor after it until software sets
   ``CTRL.ENABLE``.
 
 A reset of ``reg_clk`` alone (``reg_rst_n`` low, ``rst_n`` high) clears the
-requester side of the register handshake. ``reg_ack`` is low during reset. A
-request that the core domain had already carried out stays carried out, and
-its acknowledge is discarded. The core-domain registers keep their values, and
-tracing goes on.
+requester side of the register handshake. ``reg_ack`` falls at the first
+``reg_clk`` edge of the reset, and ``reg_rdata`` is not reset. After the reset
+the requester side takes no request for two ``reg_clk`` cycles, until its
+acknowledge synchronizer has been refilled. A request that the core domain had
+already carried out stays carried out, and its acknowledge is discarded,
+because the clock side raises an acknowledge only while it still sees the
+request. The core-domain registers keep their values, and tracing goes on.
 
 Data path
 ---------
@@ -100,17 +116,18 @@ ports 2 and 3 are core 1 pipes 0 and 1.
        packet buffer with byte enables
    * - C9
      - packer
-     - packet buffer (32 words of 16 bytes in flip-flops)
+     - packet buffer (40 words of 16 bytes in flip-flops), from which a word
+       leaves into the packer's output register
    * - C10
      - trace FIFO
-     - one word a cycle into the FIFO macros, or past them to the output stage
+     - one word a cycle from the packer's output register into the FIFO
+       macros, or past them to the skid and output register
    * - C11
      - ATB
      - output register drives the beat
 
 An in-order access into an empty window must reach ATB (the beat carrying its
-last byte) within 14 cycles of its valid cycle. The design target is 12 for a
-lone access and 13 for a trickle.
+last byte) within 14 cycles of its valid cycle, counted as in "Latency".
 
 Record
 ------
@@ -154,38 +171,59 @@ head) mod 1024``:
 
 - 0 to 255: in the window. A traced access takes its slot (held) and is
   written. A filtered access marks its slot skip and writes no SRAM.
-- 256 to 511: too far ahead. The access is dropped and counted, and the core's
-  window becomes overrun.
+- 256 to 511: too far ahead. The access is dropped and counted, traced or
+  filtered, and the core's window becomes overrun.
 - 512 to 1023 (1 to 512 behind the head): late. A traced late access goes to
   the core's one-record late register, or is dropped and counted if that is
-  full. A filtered late access is ignored. While the window is overrun no key
-  is late, and such an access is dropped and counted as too far ahead.
+  full. A filtered late access is ignored. While the window is overrun, every
+  access of the core that reaches C2 is dropped and counted as too far ahead,
+  traced or filtered and whatever its offset, because a key of a later lap
+  cannot be told from one in the window.
 
 Classification uses the head as it stands in C2, not as it stood when the
 access entered C1.
 
+The accesses of one cycle are taken in the order bank buffer, pipe 0, pipe 1.
+An access whose slot is not empty, or is written or marked by an older access
+of the same cycle, repeats a key. A traced one is dropped and counted, a
+filtered one is ignored, and neither changes the slot, so the slot keeps its
+first record or mark. A skip or lost mark is only ever made on an empty slot.
+
 Bank write port (C2)
 ~~~~~~~~~~~~~~~~~~~~
 
-Each bank writes one record a cycle. Each bank has a one-record buffer, which
-has priority on the write port, so the older record is written first.
+Each bank writes one record a cycle. A record that cannot be written waits in
+a one-record bank buffer, which has priority on its bank's write port, so the
+older record is written first. A record waits there for one cycle.
+The buffers of both banks could be full together only if one cycle brought two
+records of each parity, which two pipes cannot do, so the two banks of a core
+share one buffer register that also holds the record's bank. It behaves as a
+buffer a bank.
+
 Incoming in-window records of a bank are taken in port order (pipe 0 first):
 
-- buffer empty: the first writes, the second waits in the buffer.
-- buffer full: the buffer writes, the first incoming record takes the buffer,
-  and the second is dropped and counted.
+- buffer empty, or holding a record of the other bank: the first writes, the
+  second waits in the buffer.
+- buffer holding a record of this bank: the buffer writes, the first incoming
+  record takes the buffer, and the second is dropped and counted. This second
+  record marks its slot lost if the slot is empty, so the head passes it at
+  once instead of waiting for release. No other drop marks a slot.
 
-A record that finds its slot not empty when it is written (from the port or
-from the buffer) is dropped and counted, and the slot keeps its first record.
-So an access whose key repeats one still in the window is dropped. A record
-whose key has been passed by the head while it waited in the buffer is
-treated as late. A slot is marked held in the same cycle as its SRAM write,
-and never earlier, because a read of a slot during its write returns old data.
+The state of the buffered record's slot is sampled when the record enters the
+buffer. While it waits only the head can change that slot, which a second
+classification covers. In the cycle the buffered record is written it is
+classified again against the live head:
 
-A traced record dropped because the bank buffer is full marks its slot lost if
-that slot is empty, so the head passes it at once instead of waiting for
-release. A record dropped because its slot is occupied leaves the slot as it
-is.
+- still in the window: it is written, or dropped and counted if its slot was
+  not free when it entered the buffer.
+- passed by the head: it is treated as late and goes to the late register (or
+  is dropped and counted if that is full). The head never passes an empty slot
+  that the buffer holds, so this happens only to a repeated key whose slot was
+  already taken.
+- passed by the head while the window is overrun: dropped and counted.
+
+A slot is marked held in the same cycle as its SRAM write, and never earlier,
+because a read of a slot during its write returns old data.
 
 Head (C3)
 ~~~~~~~~~
@@ -193,71 +231,123 @@ Head (C3)
 The head is the next key that the core's in-order stream expects. It is
 undefined after reset and after ``CTRL.ENABLE`` rises, and takes the key of
 the first access of the core that reaches C2 (traced or not). When both pipes
-of the core reach C2 in that cycle, the head takes pipe 0's key. Each cycle the
+of the core reach C2 in that cycle, the head takes the older of the two keys
+(modulo 1024), and the other access is classified against it. Each cycle the
 head looks at the slots at head and head+1, which lie in different banks, and
 passes up to two:
 
 - held: emitted as a record, if the core has credit for it.
 - skip or lost: passed without emitting.
-- empty: the head waits, except in release (see below), where an empty slot
-  is passed as lost.
-- A slot being written in this cycle, or held in the bank buffer, counts as
-  held-to-be and is never passed as empty.
+- empty: the head waits, except in release (see below) and while the window
+  is overrun with slots held, where an empty slot is passed as lost.
+
+An empty slot is never passed while a valid access at C2 (traced or not, and
+whatever its class) has the slot's low eight key bits, or while the bank
+buffer holds its record. This can hold the head one cycle longer than needed
+when that access is then dropped or ignored.
 
 Slot head+1 is passed only if slot head is passed in the same cycle. Passing
 sets a slot back to empty. Records leave in lanes, older first: core 0 in
-lanes 0 and 1, core 1 in lanes 2 and 3. The first record emitted after a
-passed lost slot, or after a slot passed empty in release, carries its full
-key.
+lanes 0 and 1, core 1 in lanes 2 and 3. In a cycle in which a
+synchronization, late or overflow record is due, the head emits no window
+record, but it may still pass skip, lost and forced empty slots.
+
+A window record carries its full key when it is the first emitted after the
+head took its first key, after a resynchronization, or after a slot passed as
+lost or as empty. Late records always carry it. A record in a core's second
+lane directly follows the record in the first lane and never carries it.
+
+A bank is read whenever its candidate slot (head or head+1) is held and the
+core's allowance is not zero, whether or not the record is issued. This keeps
+the credit decision off the enable of the macros' read clock gates. The read
+addresses are the registered head rows, chosen at the end of each cycle from
+the candidates for advances of 0, 1 and 2.
 
 Release
 ~~~~~~~
 
-A shared timer gives a tick every quarter of ``TIMEOUT`` cycles. At each tick
-each core pushes the newest key written into its window (the written key
-furthest ahead of the head, or nothing if none is held) into a four-entry
-checkpoint queue, which shifts. The entry pushed three ticks earlier is the
-release target. While it is valid and the head has not passed it, the head is
-in release and passes empty slots as lost. So every record leaves within
-``TIMEOUT`` cycles of its write, credit permitting, however many gaps lie ahead
-of it, and release never passes a key that has not been written. ``TIMEOUT = 0``
-disables release.
+A shared timer gives a tick every ``TIMEOUT[15:2]`` cycles, a quarter of
+``TIMEOUT``, and starts again when ``CTRL.ENABLE`` rises. At each tick each
+core pushes into a four-entry checkpoint queue, which shifts, the newest key
+held in its window (the written key furthest ahead of the live head). A key
+that the head has already passed is pushed as invalid. The entry pushed three
+ticks earlier is the release target. While it is valid and the head has not
+passed it, the head is in release and passes empty slots as lost, but only
+those strictly before the target. The target was written, so its slot stays
+held until the head emits it. Every record therefore leaves within
+``TIMEOUT`` cycles of its write, credit permitting, however many gaps lie
+ahead of it, and release never passes a key that has not been written.
+
+An entry of the queue is dropped as soon as the head passes it, so that a key
+met again after the head wraps does not start a release. ``TIMEOUT = 0``
+disables release, including the use of a target already queued. With
+``TIMEOUT`` from 1 to 3 the quarter is zero and no tick comes.
 
 Late register, overflow and synchronization records
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The head issues, in each cycle and per core, one of the following, in this
 priority: a synchronization record, the late record, an overflow record, or up
-to two window records. The first three go in the core's first lane. Each uses
-credit as a record does.
+to two window records. The first three go alone in the core's first lane. Each
+uses credit as a record does.
 
-- The late record carries its full key.
+- The late register takes at most one access a cycle, in the order bank
+  buffer, pipe 0, pipe 1, and the others are dropped and counted. It counts as
+  full until the end of the cycle in which its record issues, so a late access
+  that arrives in that cycle is dropped. The late record carries its full key.
 - An overflow record carries the number of accesses of the core dropped since
-  the last overflow record (16 bits, saturating). It is issued in the first
-  cycle with credit after a drop.
+  the last overflow record (16 bits, saturating), as the count stands when the
+  record issues. Drops in the issue cycle start the next count. It is issued
+  in the first cycle with credit after a drop, but waits while the window is
+  overrun, so that the held records can leave.
 - A synchronization record is issued for each core after ``atb_syncreq`` and
   after ``CTRL.ENABLE`` rises. It resets the core's compressor history when it
   passes C5.
 
+Overflow and synchronization records carry zero in every field except the
+kind and, for an overflow record, the count in ``data[15:0]``.
+
 Overrun and resynchronization
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A too-far-ahead drop makes the window overrun. When an overrun head reaches an
-empty slot with no slot held or being written in the core's window, it moves to
-the key after the newest key seen at C2 (the key of the last access that
-reached C2), and overrun clears. The first record after that carries its full
-key.
+A too-far-ahead drop makes the window overrun. The records held before it
+still leave in key order. When the head reaches an empty slot with no slot
+held in the core's window and the bank buffer empty, it moves to the key after
+the newest key seen at C2 (the key of the last access that reached C2,
+including one dropped in that cycle), even when that key lies behind the head.
+Of two accesses in one cycle the newer key counts. The slot states and
+checkpoints are cleared and overrun clears, and so do the newest held key and
+the flush target. The first record after that carries its full key.
+
+Restart
+~~~~~~~
+
+A write that takes ``CTRL.ENABLE`` from 0 to 1 gives a restart pulse in the
+first cycle with ``CTRL.ENABLE`` set. The restart clears the window state
+(head, slot states, bank buffer, late register, overflow count, overrun,
+checkpoints and flush target), restarts the release timer, clears ``DROPS0``,
+``DROPS1`` and ``PEAK``, and queues a synchronization record for each core.
+Accesses at C2 in the restart cycle are discarded, and nothing issues in that
+cycle. Records issued before it still reach the lanes and leave, and records
+still held in the window are lost uncounted.
 
 Flush
 ~~~~~
 
-When ``atb_afvalid`` rises, each core latches as its flush target the newest
-key written by an access accepted at C0 up to that cycle (the latch is taken
-once those accesses have passed C2). The head then passes empty slots as lost
-up to the target, as in release. ``atb_afready`` is asserted for one cycle once
-both heads have passed their targets, the late registers and bank buffers are
-empty, and every record accepted before the request has left on ATB. A new
-flush starts only after ``atb_afvalid`` has been seen low.
+``atb_afvalid`` is registered at the port, and a flush starts two cycles after
+it rises. Three cycles after the start each core latches as its flush target
+the newest key held in its window, if any. This covers every access at the
+ports up to the cycle after ``atb_afvalid`` rises. The head then passes empty
+slots as lost strictly before the target, as in release, and the target is
+dropped once the head has passed it.
+
+``atb_afready`` is asserted for one cycle once both heads have passed their
+targets, the late registers and bank buffers are empty, the credit pool is
+full and the packer and trace FIFO are empty, so that every record accepted
+before the request has left on ATB. That condition must hold on two cycles in
+a row, no earlier than seven cycles after the start. A pending overflow or
+synchronization record is not waited for and may leave after ``atb_afready``.
+A new flush starts only after ``atb_afvalid`` has been seen low.
 
 Credit
 ------
@@ -280,6 +370,12 @@ issue two when ``n`` is 4, one each when ``n`` is 2, and the core with the
 larger backlog (held slots) gets the odd one when ``n`` is 3 or 1 (core 0 on a
 tie). A separate count of free FIFO words stops the packet buffer only while
 ATB stalls.
+
+The pool is held as whole records of 19 bytes and a remainder (640 bytes are
+33 records and 13 bytes). Charges come in whole records, so only returned
+bytes carry into the record count, and the allowance needs no divider in the
+head's cycle. The pool counts as full, for ``STATUS.idle`` and the flush, when
+it holds 640 bytes and no record is in C4.
 
 Packet format
 -------------
@@ -346,6 +442,10 @@ every earlier packet of the same core, lane by lane:
 - the previous address becomes this address, and the previous key this key.
 - kind 2 is used when the previous key is not valid, when the record is marked
   full-key, or when the step is 0 or over 255.
+- an overflow packet leaves the history unchanged.
+
+These rules hold lane by lane for any mix of packet kinds in the lanes of a
+core.
 
 A decoder that applies packets in stream order rebuilds every record. The
 hardware meets this for the two lanes of a core in one cycle: lane 1 never
@@ -357,16 +457,26 @@ Packet buffer and trace FIFO
 ----------------------------
 
 The packer writes the packet stream, with byte enables, into a packet buffer of
-32 words of 16 bytes. A word leaves the packet buffer when it is full, or when
-it already held bytes at the start of the previous cycle, so no byte waits
-more than one cycle for a partial word. A word that leaves
-partly filled carries its byte count, and the stream resumes at the next word.
-One word a cycle enters the trace FIFO (two ``ram_64x64`` macros, 64 words),
-or goes past it to the output stage when the FIFO is empty. A byte count of four
-bits a word is kept in flip-flops beside the FIFO and drives ``atb_bytes``.
-A two-word skid register between the FIFO read and the output register lets a
-read be issued before ``atb_ready`` is known. A read is issued only when the
-skid has room for every read in flight.
+40 words of 16 bytes. The buffer is banked by word index modulo 8, so each
+bank selects one of the six words that a cycle can touch. A word leaves the
+packet buffer, into the packer's output register, when it is full, or when it
+already held bytes at the start of the previous cycle. A partial word that is
+due leaves only when the output register can take it, and keeps filling until
+then, so at most one word is ever partial and the whole credit pool always
+fits in the buffer. A word that leaves partly filled carries its byte count,
+and the stream resumes at the next word. The packer counts as empty only when
+its output register is empty too.
+
+One word a cycle moves from the packer's output register into the trace FIFO
+(two ``ram_64x64`` macros, 64 words). It goes past the FIFO instead when the
+FIFO is empty, no read is in flight and the skid register holds at most one
+word. ``word_ready`` is a register that is high while the FIFO is not full. A
+byte count of four bits a word is kept in flip-flops beside the FIFO and
+drives ``atb_bytes``. A two-word skid register between the FIFO read and the
+output register lets a read be issued before ``atb_ready`` is known. A read is
+issued only when the words in the skid and the reads in flight number at most
+one. ``atb_ready`` reaches only the output register's load, the skid count and
+the skid head, never the macro pins.
 
 Latency
 -------
@@ -393,7 +503,7 @@ and the FIFO empty, moves as follows.
      - record written into the bank macro, slot marked held
    * - 3
      - C3
-     - head issues the record and drives the read address
+     - head issues the record, and the macro reads its row
    * - 4
      - C4
      - read data registered in the lane
@@ -402,10 +512,10 @@ and the FIFO empty, moves as follows.
      - delta and cache match registered
    * - 6
      - C6
-     - packet bytes and length registered, credit corrected
+     - packet bytes, length and credit refund registered
    * - 7
      - C7
-     - packets merged
+     - packets merged, refund added to the pool
    * - 8
      - C8
      - packet written into the packet buffer
@@ -413,17 +523,23 @@ and the FIFO empty, moves as follows.
      - C9
      - word waits, partly filled
    * - 10
-     - C10
-     - word leaves, passes the empty FIFO into the output register
+     - C9
+     - word leaves for the packer's output register, its bytes return to the
+       credit pool
    * - 11
+     - C10
+     - word passes the empty FIFO into the ATB output register
+   * - 12
      - C11
      - beat taken on ATB
 
-That is 12 cycles against the limit of 14. A full word skips the wait in C9.
-The burst model below replays the same pipeline and gives 12 cycles for a lone
-access and at most 12 for trickles of eight accesses at spacings of 1 to 8
-cycles. A stage added anywhere from C0 to C11 adds one cycle to every figure
-here.
+That is 13 cycles against the limit of 14. A full word skips the wait in C9.
+The burst model below replays the same pipeline and gives 13 cycles for a lone
+access and at most 13 for trickles of eight accesses at spacings of 1 to 8
+cycles. The testbench's latency run measures 13 for its lone accesses and its
+trickles (``empty_window_latency_cycles`` in the table at the end of "Sizes and
+margins"). A stage added anywhere from C0 to C11 adds one cycle to every
+figure here.
 
 Sizes and margins
 -----------------
@@ -544,8 +660,8 @@ tried in three forms (window peak, core 0 and 1):
      - 236, 236
 
 - Returning a word's bytes from a register held 16 bytes for one more cycle.
-  The packer now drives ``released`` from its registers in the cycle the word
-  leaves, which gains up to two slots.
+  The packer now drives ``released`` combinationally, from its registers, in
+  the cycle the word leaves, which gains up to two slots.
 - Without the refund register the path runs from the C5 registers through the
   delta size, the packet length and the carry of the pool, and synthesis put it
   297 ps over the 925.9 ps period, the worst path of the block. It gains only
@@ -578,7 +694,9 @@ peak from the ``PEAK`` register:
      - 0
      - 13
 
-These come from ``signoff run signoff/binnacle_dtu.toml --only bench``.
+These come from ``signoff run signoff/binnacle_dtu.toml --only bench``. The
+second row is also the result on the current RTL, on which all twelve runs of
+the testbench pass.
 
 RTL units
 ---------
@@ -655,32 +773,42 @@ source unless marked combinational):
      - per lane: ``valid``, ``kind[1:0]`` (0 record, 1 overflow, 2
        synchronization), ``full_key``, ``key[9:0]``, ``pipe``, ``type[2:0]``,
        ``strb[7:0]``, ``addr[47:0]``, ``data[63:0]`` (overflow count in
-       ``data[15:0]``); lane 1 of a core is valid only with lane 0
+       ``data[15:0]``). Lane 1 of a core is valid only with lane 0, carries a
+       window record only, and has ``full_key`` at 0.
    * - credit to window
-     - ``allowance[1:0]`` (0 to 2 records this cycle)
+     - ``allowance[1:0]`` (0 to 2 records this cycle, combinational from
+       registers)
    * - window to credit
-     - ``issued[1:0]`` (combinational, records issued this cycle),
-       ``backlog[8:0]`` (held slots)
+     - ``issued[1:0]`` (records issued in the previous cycle, the C4 valid
+       bits), ``backlog[8:0]`` (held slots)
+   * - window to registers
+     - ``dropped[1:0]`` (accesses dropped in the previous cycle), ``backlog``,
+       ``overrun``, ``head_valid``, ``busy``
+   * - credit to registers and ATB control
+     - ``pool_full`` (640 bytes and no record in C4, combinational)
    * - compressor to packer (C6)
      - per lane: ``valid``, ``length[4:0]``, ``bytes[151:0]`` (packet byte 0 in
        bits 7:0); ``credit_return[6:0]``, the sum of ``19 - length`` over valid
        lanes
    * - packer to credit
-     - ``released[4:0]`` (bytes of the word leaving this cycle)
+     - ``released[4:0]`` (combinational, bytes of the word leaving the packet
+       buffer this cycle)
    * - packer to trace FIFO
      - ``word_valid``, ``word_data[127:0]``, ``word_bytes[3:0]`` (valid bytes
-       minus one); ``word_ready`` back (combinational, from registers)
+       minus one), from the packer's output register; ``word_ready`` back (FIFO
+       not full)
    * - release timer to window
      - ``quarter_tick``
    * - ATB control to window
      - ``sync_request``, ``flush_start`` (pulses); ``flush_done`` back
    * - registers to all
-     - ``restart`` (pulse in the cycle after ``CTRL.ENABLE`` rises),
-       ``timeout[15:0]``, ``atb_id[6:0]``
+     - ``restart`` (pulse in the first cycle with ``CTRL.ENABLE`` set, after a
+       write that takes it from 0 to 1), ``timeout[15:0]``, ``atb_id[6:0]``
    * - register port to registers
      - ``cfg_valid`` (pulse), ``cfg_write``, ``cfg_addr[15:0]``,
-       ``cfg_wdata[31:0]``; ``cfg_rdata[31:0]`` back, registered, valid the
-       cycle after ``cfg_valid``
+       ``cfg_wdata[31:0]``, loaded by the port when it starts an access;
+       ``cfg_rdata[31:0]`` back, registered, valid the cycle after
+       ``cfg_valid``, 0 for a write
 
 Clocking and clock gating
 -------------------------
@@ -698,7 +826,8 @@ from.
      - enable
      - gate
    * - head, credit pool, release timer, checkpoint queues, flush and sync
-       control, register-port crossing
+       control, register-port crossing, ``CTRL``, ``TIMEOUT``, ``ATB_ID`` and
+       the range ``EN`` bits
      - none
      - ungated (about 10% of the flip-flops)
    * - C1 registers, lanes C4 to C8, compressor histories, packer staging
@@ -708,18 +837,33 @@ from.
      - the group written at C2 (from the C1 key) and the groups of head and
        head+1 (from the registered head)
      - root gate
-   * - packet buffer words, value-cache entries
-     - write position and valid of C8, miss of C5, registered
+   * - packet buffer words, one gate a word
+     - a merged pair in C8 and the word among the seven from the write
+       position, registered
      - root gate
-   * - range, timeout and ID registers
-     - register write to their address
+   * - value-cache entries, one gate an entry
+     - a record in C5 and the entry at the pointer or the one after it, or any
+       synchronization packet
+     - root gate
+   * - range base and limit words, one gate a 32-bit word
+     - register write to that word
+     - root gate
+   * - ``DROPS0``, ``DROPS1``, ``PEAK``
+     - a drop, a new peak or a restart
+     - root gate
+   * - FIFO byte counts, one gate for all 64
+     - FIFO write
+     - root gate
+   * - skid register, one gate an entry
+     - a word arriving from the FIFO read or the bypass, from registers
      - root gate
    * - C0 port registers
      - ``accN_valid`` and ``CTRL.ENABLE``
      - leaf gate beside the registers
-   * - skid and ATB output registers
-     - ``atb_ready`` and the read in flight
-     - leaf gate beside the registers
+   * - ATB output register, nine gates (eight of 16 data flip-flops, one for
+       ``atb_bytes`` and ``atb_id``)
+     - ``atb_ready`` and the skid or an arriving word
+     - leaf gates beside the registers
    * - each macro clock pin (``rclk``, ``wclk``)
      - read or write in this cycle
      - leaf gate beside the macro
@@ -759,6 +903,10 @@ chains, because they must assert reset without a clock.
 - No chain ends on a synchronizer's first stage, so ``scan_out`` never carries
   the unsettled output of a flip-flop that samples another domain.
 - Shift runs at 10 ns on both clocks (mode ``shift``).
+- The macro read and write enables are not masked by ``scan_en``, so a shift
+  can write the window and FIFO macros. Their contents do not matter after
+  scan, because the reset of ``clk`` that must follow empties every slot state
+  and FIFO pointer.
 
 Timing budget
 -------------
@@ -875,6 +1023,14 @@ of the core, with a width to height ratio of 1.5.
 utilization to about 54%. The core is rebuilt from the first synthesis count
 by the same rule. The placement rules, pin spans and the positions they give
 at this outline are in ``floorplan.rst``.
+
+Synthesis of the current RTL (``make synth``) counts 67,259 standard cells,
+13,615 of them flip-flops, against 54,500 and 12,150 in the estimate. The
+packer with its 40-word packet buffer (28,866 cells, 5,892 flip-flops) takes
+most of the difference. Each core's window is about 7,300 to 7,600 cells, with
+1,229 flip-flops, 28 clock gates and its four macros. The layout scripts size
+the core from the synthesized netlist by the rule above, so the outline grows
+with the count.
 
 - Data flows west to east. The access ports are on the west edge (core 0 on
   the north half, core 1 on the south half), ATB on the east edge, and the
@@ -1000,3 +1156,23 @@ order, head, release, late and overflow records, flush, and the register
 handshake with either side reset alone) and one of the C1 to C4 pipeline cycle
 by cycle. The models, what they leave out, their results and the decisions they
 forced are in ``model_checking.rst``.
+
+Known weaknesses
+----------------
+
+- Drops in every cycle without an overrun (the late register full, or one key
+  repeated cycle after cycle) make an overflow record due in every cycle. It
+  takes the core's issue ahead of the held records, so the window can starve.
+  This follows from the issue priority and has not been simulated.
+- Resynchronization always jumps to the key after the newest one seen. If the
+  last access before the jump is a straggler older than the head, the head
+  moves back. No testbench run covers this.
+- A buffered record whose key the head has passed is sent as a late record,
+  although it can only repeat a key whose slot was taken. Dropping and
+  counting it would describe the stream better.
+- The testbench has no ATB stall of about 1,150 cycles with a check that
+  nothing drops from 200 cycles after it, no stall of about 1,500 cycles with
+  a check that overrun clears, and no run with ``TIMEOUT = 0`` and keys
+  withheld. The message model does not yet pass empty slots as lost while the
+  window is overrun with records held, and has no case of ``TIMEOUT = 0`` with
+  a gap.
