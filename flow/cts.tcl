@@ -3,11 +3,16 @@ source [file join [file dirname [info script]] setup.tcl]
 
 # CLOCK TREE
 set_wire_rc -clock -layer M5
+# Everything above the root gates toggles in idle, so the tree may use buffers from x4 up, and a
+# looser slew at the register pins lets a leaf drive more flip-flops. The builder aims at about
+# four fifths of this limit.
+set_max_transition $clock_max_slew -clock_path [all_clocks]
 # Every macro clock pin is fed by its own clock gate, so each macro is a gated branch that the
 # builder balances with the registers. Taking the macro pins off for the build, as is usual for
 # memories on the root net, left their gates as bare sinks and clocked the macros about 250 ps
 # after the registers.
-clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_root_buffer -max_skew $clock_max_skew
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
+  -sink_clustering_max_diameter $clock_cluster_diameter
 
 # TIMING AGAINST THE TREE
 # Port budgets count from the mean arrival at the registers, so the constraints are read again

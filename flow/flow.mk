@@ -56,7 +56,7 @@ $(LAYOUT_DIR)/3_pins.odb: flow/pins.tcl $(LAYOUT_DIR)/2_macros.odb
 $(LAYOUT_DIR)/4_pdn.odb: flow/pdn.tcl $(LAYOUT_DIR)/3_pins.odb
 	$(call layout_stage,4_pdn)
 
-$(LAYOUT_DIR)/5_place.odb: flow/place.tcl flow/scan_stitch.tcl flow/scan_trace.tcl $(LAYOUT_DIR)/4_pdn.odb
+$(LAYOUT_DIR)/5_place.odb: flow/place.tcl flow/clock_gates.tcl flow/scan_stitch.tcl flow/scan_trace.tcl $(LAYOUT_DIR)/4_pdn.odb
 	$(call layout_stage,5_place)
 
 $(LAYOUT_DIR)/6_cts.odb: flow/cts.tcl $(LAYOUT_DIR)/5_place.odb

@@ -7,6 +7,9 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 source [file join [file dirname [info script]] scan_trace.tcl]
 global_connect
 global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
+
+# ROOT CLOCK GATES
+source [file join [file dirname [info script]] clock_gates.tcl]
 save_stage 5_1_global_place
 write_verilog $layout_dir/5_1_global_place.v
 
@@ -34,6 +37,10 @@ with_scan_enable_free {
 }
 detailed_placement
 optimize_mirroring
+# Root gates hold their slots through repair and the tree build.
+foreach inst $root_gates {
+  $inst setPlacementStatus FIRM
+}
 check_placement -verbose
 
 # PLACED TIMING

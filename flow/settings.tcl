@@ -84,9 +84,21 @@ set place_density 0.62
 set place_seed 1
 
 # CLOCK TREE
-set clock_buffer BUFx12f_ASAP7_75t_R
+set clock_buffers {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_root_buffer BUFx16f_ASAP7_75t_R
 set clock_max_skew 30            ;# ps
+set clock_max_slew 65            ;# ps on clock paths at the slow corner
+set clock_cluster_diameter 40    ;# um across a leaf's sinks
+set clock_gate_master ICG*
+set clock_gate_root_port clk
+set clock_gate_center {0.5 0.5}  ;# share of the core width and height
+set clock_gate_density 0.5       ;# share of the cluster that the gates cover
+# Gates enabled from accN_valid and atb_ready stay beside their registers.
+set leaf_gate_paths {
+  {g_ingress\[*\].u_ingress.u_c0_gate.*}
+  {u_trace_fifo.g_output_data\[*\].u_output_gate.*}
+  {u_trace_fifo.u_output_side_gate.*}
+}
 set hold_margin 10               ;# ps
 set setup_margin 0               ;# ps
 
