@@ -350,7 +350,11 @@ module dtu_window #(
   // Synchronization, late and overflow records take the cycle alone, in that order.
   // The overflow record waits while the window is overrun. Every access drops
   // then, and an overflow record in each cycle would starve the held records.
+  // After a late or overflow record a held record at the head goes first, so
+  // a steady stream of late accesses or drops cannot starve the window either.
   logic       overflow_due;
+  logic       special_last;
+  logic       window_turn;
   logic       special_pending;
   logic [1:0] window_credit;
   logic       can_issue;
@@ -359,12 +363,21 @@ module dtu_window #(
   logic       issue_overflow;
 
   assign overflow_due = overflow_count != '0 && !overrun;
-  assign special_pending = sync_pending || late_full || overflow_due;
+  assign window_turn = special_last && head_valid && state_here == HELD;
+  assign special_pending = sync_pending || ((late_full || overflow_due) && !window_turn);
   assign can_issue = allowance != '0 && !restart;
   assign window_credit = (special_pending || restart) ? 2'd0 : allowance;
   assign issue_sync = can_issue && sync_pending;
-  assign issue_late = can_issue && !sync_pending && late_full;
-  assign issue_overflow = can_issue && !sync_pending && !late_full && overflow_due;
+  assign issue_late = can_issue && !sync_pending && late_full && !window_turn;
+  assign issue_overflow = can_issue && !sync_pending && !late_full && overflow_due && !window_turn;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || restart) begin
+      special_last <= 1'b0;
+    end else begin
+      special_last <= issue_late || issue_overflow;
+    end
+  end
 
   // HEAD ADVANCE
   logic emit_here;
