@@ -1,6 +1,6 @@
 // Binnacle-DTU load/store data trace unit.
 module binnacle_dtu #(
-  parameter int VALUE_CACHE_ENTRIES = 8
+  parameter int VALUE_CACHE_ENTRIES = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,
