@@ -30,6 +30,10 @@ foreach pin [dict keys $tie_pins] {
   repair_tie_fanout -separation 0.5 [lindex [get_lib_pins */$pin] 0]
 }
 
+# PORT BUFFERS
+# Every signal port gets a buffer of its own, so that no port drives logic or a long wire.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+
 # REPAIR AND LEGALIZE
 estimate_parasitics -placement
 with_scan_enable_free {
