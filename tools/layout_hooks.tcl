@@ -1,0 +1,2 @@
+# The router's tree builder spends skew on timing unless it is bounded.
+set clock_tree_options [list -max_skew $clock_max_skew]
