@@ -11,7 +11,7 @@ set_max_transition $clock_max_slew -clock_path [all_clocks]
 # builder balances with the registers. Taking the macro pins off for the build, as is usual for
 # memories on the root net, left their gates as bare sinks and clocked the macros about 250 ps
 # after the registers.
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$clock_tree_options \
   -sink_clustering_max_diameter $clock_cluster_diameter
 
 # TIMING AGAINST THE TREE

@@ -24,7 +24,7 @@ LAYOUT_LEFS := $(LAYOUT_PLATFORM)/lef/asap7_tech_1x_201209.lef \
     $(LAYOUT_PLATFORM)/lef/fakeregfile_128x64.lef $(LAYOUT_PLATFORM)/lef/fakeregfile_64x64.lef
 LAYOUT_CELL_GDS := $(foreach vt,R L SL,$(LAYOUT_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-LAYOUT_ENV := LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC)
+LAYOUT_ENV := LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 
 # $(call layout_stage,STAGE) runs the stage's script and keeps its log.
 define layout_stage

@@ -83,6 +83,13 @@ proc slack_summary {} {
     [sta::worst_slack -min -corner fast]
 }
 
+# HOOKS
+# Options that only the router's own commands take come from the tool folder, through LAYOUT_HOOKS.
+set clock_tree_options {}
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+  source $::env(LAYOUT_HOOKS)
+}
+
 # SAVE
 proc save_stage {name} {
   write_db $::layout_dir/$name.odb

@@ -1,0 +1,139 @@
+TOP := binnacle_dtu
+CONFIG := signoff/$(TOP).toml
+SIGNOFF := signoff
+
+# SOURCES
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+FUNC_SDC := constraints/func.sdc
+
+# PLATFORM
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+VT_FLAVOURS := RVT LVT SLVT
+LIB_GROUPS := AO INVBUF OA SEQ SIMPLE
+SLOW_LIBS := $(strip $(foreach vt,$(VT_FLAVOURS),$(foreach group,$(LIB_GROUPS),\
+    $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*))))
+MACROS := fakeregfile_128x64 fakeregfile_64x64
+MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+    $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+# BUILD FOLDERS
+SYNTH_DIR ?= build/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+LAYOUT_DIR := build/layout
+LAYOUT_DEF := $(LAYOUT_DIR)/$(TOP).def
+LAYOUT_GDS := $(LAYOUT_DIR)/$(TOP).gds
+PLACED_DEF ?= $(LAYOUT_DIR)/5_1_global_place.def
+PLACED_NETLIST ?= $(LAYOUT_DIR)/5_1_global_place.v
+EQUIV_DIR := build/equivalence
+
+# An empty value keeps the RTL's default.
+VALUE_CACHE_ENTRIES ?=
+
+# The project's own checks, run after the sign-off command by 'make signoff'.
+OWN_CHECKS := four-state scan-shift idle-power clock-report vt-mix floorplan
+
+include tools/tools.mk
+include scripts/checks.mk
+-include flow/flow.mk
+
+.DEFAULT_GOAL := all
+.PHONY: all synth equivalence equivalence-placed check early bench model ci ci-bench ci-early ci-floorplan \
+    signoff own-checks vt-mix floorplan clean FORCE
+.DELETE_ON_ERROR:
+
+all: synth
+
+# SYNTHESIS
+synth: $(SYNTH_DIR)/counts.txt
+
+$(SYNTH_DIR)/inputs.sha: FORCE
+	@scripts/content_stamp $@ '$(SYNTH_VERSION) $(VALUE_CACHE_ENTRIES) $(SLOW_LIBS) $(MACRO_LIBS)' \
+	    $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
+	@test -n "$(RTL_FILES)" || { echo "synth: design.json lists no RTL files"; exit 1; }
+	$(call run_synthesis,$(SYNTH_DIR))
+
+$(SYNTH_DIR)/counts.txt: $(SYNTH_NETLIST) scripts/cell_counts.py
+	python3 scripts/cell_counts.py $< > $@
+	tail -2 $@
+
+# EQUIVALENCE
+equivalence: $(EQUIV_DIR)/synth/passed
+
+equivalence-placed: $(EQUIV_DIR)/placed/passed
+
+$(EQUIV_DIR)/%/inputs.sha: FORCE
+	@scripts/content_stamp $@ '$(SYNTH_VERSION) $(EQUIV_VERSION) $(VALUE_CACHE_ENTRIES)' \
+	    $(RTL_FILES) $(EQUIV_NETLIST_$*) tools/equivalence/job.yaml tools/tools.mk scripts/drop_output.py
+
+EQUIV_NETLIST_synth = $(SYNTH_NETLIST)
+EQUIV_NETLIST_placed = $(PLACED_NETLIST)
+
+$(EQUIV_DIR)/synth/passed: $(SYNTH_NETLIST) $(EQUIV_DIR)/synth/inputs.sha
+	$(call run_equivalence,$(EQUIV_DIR)/synth/run,$(SYNTH_NETLIST),$(SYNTH_DIR)/stages)
+	touch $@
+
+$(EQUIV_DIR)/placed/passed: $(PLACED_NETLIST) $(SYNTH_NETLIST) $(EQUIV_DIR)/placed/inputs.sha
+	$(call run_equivalence,$(EQUIV_DIR)/placed/run,$(PLACED_NETLIST),$(SYNTH_DIR)/stages)
+	touch $@
+
+# SIGN-OFF CHECKS
+# Each partial run writes to its own folder, since a run empties its folder first.
+check:
+	$(SIGNOFF) validate $(CONFIG)
+	$(SIGNOFF) run $(CONFIG) --only lock,design --out build/synth/so-check
+
+early: $(SYNTH_NETLIST)
+	$(SIGNOFF) run $(CONFIG) --early $(SYNTH_NETLIST) --out build/synth/so-early
+
+bench:
+	$(SIGNOFF) run $(CONFIG) --only design,bench --out build/bench/so-bench
+
+# MODELS
+# The Murphi models run outside CI, each configuration within five minutes.
+model:
+	$(MAKE) -C model BUILD=$(CURDIR)/build/model model
+	python3 model/dtu_model.py --self-test
+
+# CI
+ci:
+	bash .ci/run
+
+ci-bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/ci/so-bench
+
+ci-early: $(PLACED_DEF)
+	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) --out build/ci/so-early
+
+ci-floorplan: $(LAYOUT_DIR)/5_place.odb
+	python3 scripts/check_floorplan.py $(LAYOUT_DIR)/5_place.def --floorplan $(LAYOUT_DIR)/4_pdn.def \
+	    --chains $(LAYOUT_DIR)/scan_chains.txt
+
+# FULL SIGN-OFF
+# Every check runs even after a failure, so that one run lists all the open work. The own checks
+# name no built file, so they never rebuild the layout under themselves.
+signoff: $(SYNTH_NETLIST) $(LAYOUT_DEF) $(LAYOUT_GDS)
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status
+
+own-checks: $(OWN_CHECKS)
+
+vt-mix:
+	python3 scripts/cell_counts.py $(LAYOUT_DEF) --max-slvt-percent 35
+
+floorplan:
+	python3 scripts/check_floorplan.py $(LAYOUT_DEF) --floorplan $(LAYOUT_DIR)/4_pdn.def \
+	    --chains $(LAYOUT_DIR)/scan_chains.txt
+
+clean:
+	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(LAYOUT_DIR) build/ci build/bench build/model build/signoff build/checks
+
+FORCE:
