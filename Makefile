@@ -106,7 +106,7 @@ ci:
 	bash .ci/run
 
 ci-bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/ci/so-bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/so-bench
 
 ci-early: $(PLACED_DEF)
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) --out build/ci/so-early
