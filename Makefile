@@ -103,7 +103,7 @@ model:
 
 # CI
 ci:
-	bash .ci/run
+	bash scripts/ci.sh
 
 ci-bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/so-bench
