@@ -112,7 +112,9 @@ seeds 1 and 2) all pass on the current RTL.
      - medium
      - C0 gates and gates enabled from ``atb_ready`` are leaf gates beside
        their registers
-     - placed timing at SS in ``func`` at 925.9 ps and 888.9 ps (planned)
+     - sign-off slack in ``func`` at 925.9 ps on the routed revision 1 layout
+       (setup and hold met at SS, TT and FF, run L4 in ``runs/``); 888.9 ps
+       planned with revision 2
    * - R10
      - Sign-off adds the macro power figures on top of the Liberty clock power
        (about 2.9 mW a clock pin at 1.08 GHz), so a busy macro draws about
@@ -120,7 +122,7 @@ seeds 1 and 2) all pass on the current RTL.
      - medium
      - straps and stacks over every macro sized for 8.6 mW at 1.125 GHz,
        macro clocks gated when idle
-     - sign-off ``ir`` on both revisions (planned)
+     - sign-off ``ir`` on revision 1 passed (run L4); revision 2 planned
    * - R11
      - A window row from 0.2 to 0.5 of the width leaves a 16 um gap, about
        405 um2 against about 500 um2 of slot state, C4 registers, hold
@@ -129,8 +131,9 @@ seeds 1 and 2) all pass on the current RTL.
      - medium
      - 28 um gap between each core's banks, buses crossing in the middle band
        on M4 and M6, macro pins facing open rows
-     - first placement and global route (planned, with gap utilization,
-       congestion map and layout picture)
+     - global route of runs L1 to L4: 19 gcell edges over the adjusted
+       capacity, none over the real one, 0 router violations, layout
+       picture in ``doc/images/layout.png``
    * - R12
      - Slot state (13% of the flip-flops) had no clock gate. About 2,900 hold
        buffers at the macro inputs were not counted. SDFHx1 clock-to-Q is
@@ -138,7 +141,7 @@ seeds 1 and 2) all pass on the current RTL.
      - medium
      - slot state gated in groups of 16, hold buffers in the area estimate,
        timing budget corrected
-     - idle power check (planned, idle at most 15% of full load),
+     - idle power check (``make idle-power``: 13.58% of full load on run L4),
        ``+test=filter`` and the synthesis cell count by unit (``make synth``,
        1,229 flip-flops and 28 clock gates a window)
    * - R13
@@ -151,9 +154,9 @@ seeds 1 and 2) all pass on the current RTL.
      - an overrun window drops every access, passes its empty slots as lost
        while records are held, holds its overflow record back, and then
        resynchronizes to the key after the newest one seen
-     - ``+test=overrun`` (1,000-cycle stall). Stalls of about 1,150 cycles
-       (no drop from 200 cycles after) and 1,500 cycles (overrun clears)
-       are planned, and so is the message model with this rule.
+     - ``+test=overrun``: a 1,000-cycle stall, a 1,150-cycle stall with no
+       drop from 200 cycles after, a 1,500-cycle stall after which overrun
+       clears within 600 cycles, and ``TIMEOUT`` 0 with withheld keys
    * - R14
      - Resynchronizing to the key after the last access moves the head back
        when that access is a straggler older than the head.

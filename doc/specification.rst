@@ -289,7 +289,9 @@ Late register, overflow and synchronization records
 The head issues, in each cycle and per core, one of the following, in this
 priority: a synchronization record, the late record, an overflow record, or up
 to two window records. The first three go alone in the core's first lane. Each
-uses credit as a record does.
+uses credit as a record does. In the cycle after a late or overflow record, a
+held record at the head goes before the next late or overflow record, so that a
+drop or a late access in every cycle cannot starve the window.
 
 - The late register takes at most one access a cycle, in the order bank
   buffer, pipe 0, pipe 1, and the others are dropped and counted. It counts as
@@ -430,7 +432,8 @@ packet is 3 to 19 bytes long.
 
 Each core keeps a history: the previous key (valid or not), the previous
 address and a value cache of ``VALUE_CACHE_ENTRIES`` 64-bit entries with a
-replacement pointer. A synchronization packet sets the previous address and
+replacement pointer. The design has four entries, the value from 4 to 12 that
+comes nearest 50,000 cells in synthesis (``runs/s1_cache_entries.rst``). A synchronization packet sets the previous address and
 every entry to zero, the pointer to entry 0, and the previous key to not
 valid. An access packet is encoded against the history as it stands after
 every earlier packet of the same core, lane by lane:
@@ -1157,22 +1160,25 @@ handshake with either side reset alone) and one of the C1 to C4 pipeline cycle
 by cycle. The models, what they leave out, their results and the decisions they
 forced are in ``model_checking.rst``.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 8feeedb. Every later change to ``rtl/`` names, in
+its commit, the report, review finding or failing test that calls for it.
+
 Known weaknesses
 ----------------
 
-- Drops in every cycle without an overrun (the late register full, or one key
-  repeated cycle after cycle) make an overflow record due in every cycle. It
-  takes the core's issue ahead of the held records, so the window can starve.
-  This follows from the issue priority and has not been simulated.
+- A late or overflow record yields to a held record at the head in the next
+  cycle, so steady drops or late accesses share the issue with the window
+  instead of starving it. The testbench has no run with a drop in every cycle
+  for hundreds of cycles, so this rests on the reference model and reasoning.
 - Resynchronization always jumps to the key after the newest one seen. If the
   last access before the jump is a straggler older than the head, the head
   moves back. No testbench run covers this.
 - A buffered record whose key the head has passed is sent as a late record,
   although it can only repeat a key whose slot was taken. Dropping and
   counting it would describe the stream better.
-- The testbench has no ATB stall of about 1,150 cycles with a check that
-  nothing drops from 200 cycles after it, no stall of about 1,500 cycles with
-  a check that overrun clears, and no run with ``TIMEOUT = 0`` and keys
-  withheld. The message model does not yet pass empty slots as lost while the
-  window is overrun with records held, and has no case of ``TIMEOUT = 0`` with
-  a gap.
+- The message model does not pass empty slots as lost while the window is
+  overrun with records held, and has no case of ``TIMEOUT = 0`` with a gap.
+  The testbench covers both (``+test=overrun``).

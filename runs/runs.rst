@@ -1,0 +1,62 @@
+Runs
+====
+
+One row a layout run that decided something, oldest first. Slack is the flow's
+own figure after extraction (setup at SS, hold at FF) unless the row says
+sign-off. Overflow counts global-route gcell edges over the adjusted capacity
+after repair; none was over the real capacity. DRC is the router's count after
+detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - netlist
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - core area (um2), utilization
+     - record
+   * - L1
+     - 8 entries, 32-word buffer
+     - routed, GDS
+     - +11.2
+     - 0
+     - +5.7
+     - 19
+     - 0
+     - 25,386, 53.0 % start, 58.0 % final
+     - ``l1_first_route.rst``
+   * - L2
+     - as L1
+     - routed, GDS
+     - +11.9
+     - 0
+     - +5.5
+     - 66
+     - 0
+     - 25,386, 58.0 % final
+     - ``l2_idle_power.rst``
+   * - L3
+     - 8 entries, 40-word buffer, overrun fix
+     - routed, whole sign-off
+     - sign-off slack passed
+     - 0
+     - sign-off slack passed
+     - 19
+     - 0
+     - 25,386
+     - ``l3_first_signoff.rst``
+   * - L4
+     - 4 entries, livelock fix, port buffers
+     - routed, whole sign-off
+     - +11.4
+     - 0
+     - +10.6
+     - 19
+     - 0
+     - 24,634, 53.0 % start
+     - ``l4_rtl_freeze.rst``
