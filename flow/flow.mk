@@ -34,7 +34,7 @@ define layout_stage
     > /dev/null 2>&1 || { tail -30 $(LAYOUT_DIR)/logs/$(1).log; exit 1; }
 endef
 
-.PHONY: layout layout-floorplan layout-place layout-cts layout-route layout-views layout-clean
+.PHONY: layout layout-floorplan layout-place layout-cts layout-route layout-views layout-handoff layout-clean FORCE
 
 layout: $(LAYOUT_DIR)/$(TOP).gds $(LAYOUT_DIR)/$(TOP).png
 layout-floorplan: $(LAYOUT_DIR)/4_pdn.odb
@@ -44,28 +44,44 @@ layout-route: $(LAYOUT_DIR)/7_route.odb
 layout-views: $(LAYOUT_DIR)/$(TOP)_slow.lib $(LAYOUT_DIR)/$(TOP)_fast.lib
 
 # STAGES
-$(LAYOUT_DIR)/1_floorplan.odb: flow/floorplan.tcl flow/scan_swap.tcl $(LAYOUT_COMMON) $(LAYOUT_NETLIST) $(LAYOUT_SDC)
+# A content stamp holds each stage's own scripts and settings, so that a stage is redone when
+# their content changes, not their dates.
+LAYOUT_INPUTS_1_floorplan := flow/floorplan.tcl flow/scan_swap.tcl $(LAYOUT_NETLIST) $(LAYOUT_SDC)
+LAYOUT_INPUTS_2_macros := flow/macros.tcl
+LAYOUT_INPUTS_3_pins := flow/pins.tcl
+LAYOUT_INPUTS_4_pdn := flow/pdn.tcl
+LAYOUT_INPUTS_5_place := flow/place.tcl flow/clock_gates.tcl flow/scan_stitch.tcl flow/scan_trace.tcl
+LAYOUT_INPUTS_6_cts := flow/cts.tcl
+LAYOUT_INPUTS_7_route := flow/route.tcl
+LAYOUT_INPUTS_8_finish := flow/finish.tcl flow/scan_trace.tcl
+
+$(LAYOUT_DIR)/stamps/%.sha: FORCE
+	@scripts/content_stamp $@ '$(PNR_VERSION)' $(LAYOUT_INPUTS_$*) $(LAYOUT_COMMON) $(LAYOUT_HOOKS)
+
+$(LAYOUT_DIR)/stamps/1_floorplan.sha: $(LAYOUT_NETLIST)
+
+$(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_DIR)/stamps/1_floorplan.sha $(LAYOUT_NETLIST)
 	$(call layout_stage,1_floorplan)
 
-$(LAYOUT_DIR)/2_macros.odb: flow/macros.tcl $(LAYOUT_DIR)/1_floorplan.odb
+$(LAYOUT_DIR)/2_macros.odb: $(LAYOUT_DIR)/stamps/2_macros.sha $(LAYOUT_DIR)/1_floorplan.odb
 	$(call layout_stage,2_macros)
 
-$(LAYOUT_DIR)/3_pins.odb: flow/pins.tcl $(LAYOUT_DIR)/2_macros.odb
+$(LAYOUT_DIR)/3_pins.odb: $(LAYOUT_DIR)/stamps/3_pins.sha $(LAYOUT_DIR)/2_macros.odb
 	$(call layout_stage,3_pins)
 
-$(LAYOUT_DIR)/4_pdn.odb: flow/pdn.tcl $(LAYOUT_DIR)/3_pins.odb
+$(LAYOUT_DIR)/4_pdn.odb: $(LAYOUT_DIR)/stamps/4_pdn.sha $(LAYOUT_DIR)/3_pins.odb
 	$(call layout_stage,4_pdn)
 
-$(LAYOUT_DIR)/5_place.odb: flow/place.tcl flow/clock_gates.tcl flow/scan_stitch.tcl flow/scan_trace.tcl $(LAYOUT_DIR)/4_pdn.odb
+$(LAYOUT_DIR)/5_place.odb: $(LAYOUT_DIR)/stamps/5_place.sha $(LAYOUT_DIR)/4_pdn.odb
 	$(call layout_stage,5_place)
 
-$(LAYOUT_DIR)/6_cts.odb: flow/cts.tcl $(LAYOUT_DIR)/5_place.odb
+$(LAYOUT_DIR)/6_cts.odb: $(LAYOUT_DIR)/stamps/6_cts.sha $(LAYOUT_DIR)/5_place.odb
 	$(call layout_stage,6_cts)
 
-$(LAYOUT_DIR)/7_route.odb: flow/route.tcl $(LAYOUT_DIR)/6_cts.odb
+$(LAYOUT_DIR)/7_route.odb: $(LAYOUT_DIR)/stamps/7_route.sha $(LAYOUT_DIR)/6_cts.odb
 	$(call layout_stage,7_route)
 
-$(LAYOUT_DIR)/8_finish.odb: flow/finish.tcl flow/scan_trace.tcl $(LAYOUT_DIR)/7_route.odb
+$(LAYOUT_DIR)/8_finish.odb: $(LAYOUT_DIR)/stamps/8_finish.sha $(LAYOUT_DIR)/7_route.odb
 	$(call layout_stage,8_finish)
 
 # The placed DEF, netlist and scan chain record for the early check, equivalence and the scan
@@ -89,7 +105,7 @@ $(LAYOUT_DIR)/$(TOP).png: $(LAYOUT_DIR)/$(TOP).def flow/picture.tcl
 	    || { tail -20 $(LAYOUT_DIR)/logs/picture.log; exit 1; }
 
 # HAND-OFF VIEWS
-$(LAYOUT_DIR)/$(TOP)_%.lib: $(LAYOUT_DIR)/8_finish.odb flow/views.tcl
+$(LAYOUT_DIR)/$(TOP)_%.lib: $(LAYOUT_DIR)/8_finish.odb $(LAYOUT_DIR)/stamps/views.sha
 	@mkdir -p $(LAYOUT_DIR)/logs
 	@echo "layout views at $*"
 	@$(LAYOUT_ENV) VIEW_CORNER=$* $(PNR) -exit -no_splash -log $(LAYOUT_DIR)/logs/views_$*.log flow/views.tcl \
@@ -97,5 +113,20 @@ $(LAYOUT_DIR)/$(TOP)_%.lib: $(LAYOUT_DIR)/8_finish.odb flow/views.tcl
 
 $(LAYOUT_DIR)/$(TOP).lef: $(LAYOUT_DIR)/$(TOP)_slow.lib ;
 
+LAYOUT_INPUTS_views := flow/views.tcl
+
+# HAND-OFF
+# The views of revision 1 for chip integration, gathered in one folder.
+HANDOFF_DIR ?= build/handoff/rev1
+
+layout-handoff: $(LAYOUT_DIR)/$(TOP).gds $(LAYOUT_DIR)/$(TOP).lef $(LAYOUT_DIR)/$(TOP)_slow.lib $(LAYOUT_DIR)/$(TOP)_fast.lib
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(LAYOUT_DIR)/$(TOP).gds $(LAYOUT_DIR)/$(TOP).lef $(LAYOUT_DIR)/$(TOP)_slow.lib $(LAYOUT_DIR)/$(TOP)_fast.lib \
+	    $(LAYOUT_DIR)/$(TOP).v $(LAYOUT_DIR)/$(TOP).spef $(LAYOUT_DIR)/$(TOP).def $(HANDOFF_DIR)/
+	cp $(LAYOUT_DIR)/views_slow.sdc $(HANDOFF_DIR)/$(TOP)_views.sdc
+	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF_DIR)/
+
 layout-clean:
 	rm -rf $(LAYOUT_DIR)
+
+FORCE:

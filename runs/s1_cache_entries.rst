@@ -13,23 +13,27 @@ one nearest 50,000 cells (``make synth VALUE_CACHE_ENTRIES=N``, counts from
      - entries
      - cells
      - flip-flops
-   * - 32-word packet buffer
-     - 4
-     - 62,447
-     - 13,101
-   * - 32-word packet buffer
+   * - first synthesis, 32-word packet buffer
      - 8
      - 63,705
      - 12,595
-   * - 32-word packet buffer
+   * - 40-word packet buffer
+     - 4
+     - 62,447
+     - 13,101
+   * - 40-word packet buffer
+     - 8
+     - 66,124
+     - 13,615
+   * - 40-word packet buffer
      - 12
      - 67,884
      - 14,129
-   * - 40-word packet buffer, livelock fix
+   * - with the overrun fix
      - 8
      - 67,259
      - 13,615
-   * - 40-word packet buffer, livelock fix
+   * - frozen RTL (commit 8feeedb)
      - 4
      - 62,743
      - 13,103
@@ -37,7 +41,10 @@ one nearest 50,000 cells (``make synth VALUE_CACHE_ENTRIES=N``, counts from
 Four entries come nearest, so the RTL's default is 4. The count stays about
 25 % over 50,000 with the parameter set. The packer and its 40-word packet
 buffer (26,888 cells) and the two windows (7,400 cells each) are larger than
-the plan's estimates, and neither was padded nor cut.
+the plan's estimates. About 11,000 cells are inverters, because the only scan
+flip-flop of the kit has an inverted output and synthesis keeps register
+polarity, and about 13,500 are two-way multiplexers. Nothing was padded or
+cut.
 
 With four entries more data leaves as literals. The bench's figures did not
 move (burst peak 240 slots, drain 16 bytes a cycle, latency 13 cycles), but
