@@ -52,11 +52,11 @@ detailed routing.
      - ``l3_first_signoff.rst``
    * - L4
      - 4 entries, livelock fix, port buffers
-     - routed, whole sign-off
-     - +11.4
+     - routed, whole sign-off, SIGNOFF PASS
+     - +19.3 (sign-off)
      - 0
-     - +10.6
+     - +3.4 (sign-off)
      - 19
      - 0
-     - 24,634, 53.0 % start
+     - 24,634, 53.0 % start, 58.2 % final
      - ``l4_rtl_freeze.rst``
