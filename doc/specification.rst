@@ -1172,7 +1172,9 @@ Known weaknesses
 - A late or overflow record yields to a held record at the head in the next
   cycle, so steady drops or late accesses share the issue with the window
   instead of starving it. The testbench has no run with a drop in every cycle
-  for hundreds of cycles, so this rests on the reference model and reasoning.
+  for hundreds of cycles, and the reference model resolves the same case
+  differently (the special record takes lane 0 and a window record lane 1),
+  so this rule rests on reasoning alone.
 - Resynchronization always jumps to the key after the newest one seen. If the
   last access before the jump is a straggler older than the head, the head
   moves back. No testbench run covers this.
