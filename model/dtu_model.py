@@ -683,8 +683,39 @@ def window_cases():
         keys = [key for key, _ in records_of(emitted)]
         return None if keys == [300 + 1 + k for k in range(220)] else "dropped %s" % dropped[:4]
 
+    def resync_after_skip_lap():
+        # The head waits at key 0 while keys 1 to 255 mark their slots skip. Key 256 is
+        # too far ahead, and keys 257 to 511 must follow the jump with release off. The
+        # model keeps slots by full key, so it cannot show a stale mark on a reused slot.
+        accesses = ([Access(0, 0, 1023)] + [Access(k, 0, k, traced=False) for k in range(1, 256)]
+                    + [Access(256, 0, 256)] + [Access(k + 8, 0, k, k % 2) for k in range(257, 512)])
+        emitted, dropped = window_order(accesses, timeout=0)
+        records = records_of(emitted)
+        want = [(1023, False)] + [(k, k == 257) for k in range(257, 512)]
+        if records != want:
+            return "got %s ... %s" % (records[:3], records[-2:])
+        return None if dropped == [(0, 256, "too far ahead")] else "dropped %s" % dropped[:4]
+
+    def overrun_wrap():
+        # Key 0 never comes and the keys run on past the wrap to key 320 of the next
+        # lap. From key 256 on every access drops, those in the window again included.
+        accesses = [Access(0, 0, 1023)] + [Access(i, 0, i % KEYS, i % 2) for i in range(1, 1024 + 321)]
+        emitted, dropped = window_order(accesses, timeout=2000)
+        records = records_of(emitted)
+        want = [(1023, False)] + [(k, k == 1) for k in range(1, 256)]
+        counts = [e.count for e in emitted if e.kind == "overflow"]
+        if records != want:
+            return "got %s ... %s" % (records[:3], records[-2:])
+        if len(dropped) != 768 + 321 or any(reason != "overrun" for _, key, reason in dropped[1:]):
+            return "dropped %d, first %s" % (len(dropped), dropped[:2])
+        # The model does not hold overflow records back while the window is overrun, so
+        # only their sum is compared.
+        return None if sum(counts) == 768 + 321 else "overflow records count %d" % sum(counts)
+
     return [("in order", in_order), ("reversed pair", reversed_pair),
             ("resync clears", resync_clears),
+            ("resync after a lap of skip marks", resync_after_skip_lap),
+            ("overrun across the key wrap", overrun_wrap),
             ("gap release", gap_release), ("same-bank pairs", same_bank_pairs),
             ("stall lap", stall_lap)]
 
