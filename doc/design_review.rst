@@ -7,13 +7,18 @@ budgets at both clocks, the floorplan areas and routing layers, and the power
 of the macros. Each fault in rows R1 to R12 was shown with its failing case
 and is fixed in the specification. Rows R13 to R15 are faults of the
 specification found later in simulation and in the RTL, and two of them stay
-open as known weaknesses.
+open as known weaknesses. Rows R16 to R20 come from a second reading of the
+plan after RTL freeze. Each case holds for the plan as written, and each was
+run as a directed test on the frozen RTL, which already handles it, so the
+RTL was not changed. Each test was also run on a copy of the RTL with the
+plan's behaviour put back, and failed there.
 
 The last column names the test or run that covers each row, and runs that do
 not exist yet are marked planned. The testbench's twelve runs (``workload``,
 ``latency``, ``out_of_order``, ``same_parity``, ``overrun``, ``filter``,
 ``backpressure``, ``flush_sync``, ``resets``, ``directed``, and ``random`` with
-seeds 1 and 2) all pass on the current RTL.
+seeds 1 and 2) all pass on the current RTL. A test named below inside a run
+also runs alone with its own ``+test=`` name.
 
 .. list-table::
    :header-rows: 1
@@ -175,3 +180,58 @@ seeds 1 and 2) all pass on the current RTL.
      - none yet. Dropping and counting it would be correct, and the RTL
        still sends it as late. Listed as a known weakness.
      - not covered
+   * - R16
+     - A packet buffer that returns 16 bytes for every word it passes on
+       returns more than was charged for a word that leaves partly filled.
+       About 60 isolated records, each leaving alone in a partial word, then
+       leave the pool far above the buffer, and a later ATB stall under heavy
+       traffic overwrites bytes not yet sent.
+     - high
+     - a leaving word returns only its byte count, so the pool is exactly 640
+       bytes whenever the unit is idle (specification, Credit)
+     - ``+test=partial_word_credit`` in ``backpressure`` (64 isolated records,
+       idle and a flush, then long packets through a 500-cycle stall)
+   * - R17
+     - With an empty window, keys k and k+1 in the pipeline when a flush or a
+       timed release passes their empty slots are written behind the head and
+       never leave, and ``atb_afready`` never comes once the core halts.
+     - high
+     - an empty slot is never passed while an access with its key is at C2 or
+       in the bank buffer, and an access that reaches C2 after its slot was
+       passed is classified against the live head as late (specification,
+       Head and Classification)
+     - ``+test=flush_race`` in ``flush_sync`` (60 flushes, keys from three
+       cycles before the request to eleven after) and ``+test=release_race``
+       (``TIMEOUT`` 8, the missing key alone or in the bank buffer, 1 to 10
+       cycles late, both tick phases)
+   * - R18
+     - Four long packets a cycle reach a staging buffer that passes two words
+       a cycle on. Credit covers only the total, so after a few cycles bytes
+       wait in staging that has no room for them.
+     - high
+     - no staging buffer. C8 writes up to six words a cycle into the 40-word
+       packet buffer with byte enables (specification, Packet buffer and
+       trace FIFO)
+     - ``+test=long_packets`` in ``backpressure`` (240 records of 17 bytes at
+       four a cycle, with ATB ready and after a stall, 16.00 bytes a cycle)
+   * - R19
+     - Resynchronizing to the newest key leaves the skip marks of a filtered
+       lap. The traced keys of the next lap find their slots taken and drop,
+       the head overruns and jumps again, and the core's trace stops for good.
+     - high
+     - resynchronization clears the core's slot states and checkpoints and
+       moves the head to the key after the newest one seen (specification,
+       Overrun and resynchronization)
+     - ``+test=resync_skip_lap`` in ``directed`` and the reference model's
+       window case of the same name
+   * - R20
+     - During an overrun a key of the next lap lands on the empty slot at the
+       head, is accepted and leaves before the 255 older records held behind
+       it, which then follow as if in order.
+     - high
+     - an overrun core drops and counts every access that reaches C2 and
+       passes its empty slots as lost while records are held (specification,
+       Classification and Head)
+     - ``+test=overrun_wrap`` in ``overrun`` (keys run past the wrap to key
+       320 of the next lap under an ATB stall) and the reference model's
+       window case of the same name

@@ -351,6 +351,14 @@ a row, no earlier than seven cycles after the start. A pending overflow or
 synchronization record is not waited for and may leave after ``atb_afready``.
 A new flush starts only after ``atb_afvalid`` has been seen low.
 
+With ``atb_ready`` high, nothing held ahead of the gaps that the flush passes
+and the cores stopped, ``atb_afready`` comes at most 17 cycles after the later
+of the last access's valid cycle and the second cycle after ``atb_afvalid``
+rises. That is the 14-cycle latency, the two cycles on which the condition is
+seen and its output register. An access that arrives after the target is
+latched and finds its slot passed leaves as a late record within the same
+bound.
+
 Credit
 ------
 
@@ -1184,3 +1192,7 @@ Known weaknesses
 - The message model does not pass empty slots as lost while the window is
   overrun with records held, and has no case of ``TIMEOUT = 0`` with a gap.
   The testbench covers both (``+test=overrun``).
+- The reference model issues an overflow record in the cycle after each drop,
+  also while the window is overrun, where the design holds it back until the
+  overrun ends. The model's overrun case therefore compares only the sum of
+  the overflow counts, and the bench checks the single overflow record.
