@@ -2,7 +2,9 @@ set stage_input 4_pdn
 source [file join [file dirname [info script]] setup.tcl]
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density $place_density -random_seed $place_seed
+# Routability-driven spreading thins the packer's 40-word read select and the corners of the
+# window macros, where global routing ran over its adjusted capacity.
+global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
 source [file join [file dirname [info script]] scan_stitch.tcl]
 source [file join [file dirname [info script]] scan_trace.tcl]
 global_connect
