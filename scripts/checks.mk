@@ -20,10 +20,12 @@ idle-power:
 
 clock-report:
 	@mkdir -p build/checks
-	@LAYOUT_DIR=$(LAYOUT_DIR) $(PNR) -exit -no_splash -threads $(CHECK_THREADS) scripts/clock_report.tcl \
-	    > build/checks/clock_report.log 2>&1; \
-	status=$$?; \
-	grep -E '^(FIGURE|PASS|FAIL|clock-report)' build/checks/clock_report.log; \
-	if [ $$status -ne 0 ] || [ "$$(tail -1 build/checks/clock_report.log)" != PASS ]; then \
-	    echo "clock-report: no pass, see build/checks/clock_report.log"; exit 1; \
-	fi
+	@status=0; \
+	for corner in slow typical fast; do \
+	    log=build/checks/clock_report_$$corner.log; \
+	    CLOCK_CORNER=$$corner LAYOUT_DIR=$(LAYOUT_DIR) $(PNR) -exit -no_splash -threads $(CHECK_THREADS) \
+	        scripts/clock_report.tcl > $$log 2>&1 || status=1; \
+	    grep -E '^(FIGURE|PASS|FAIL|clock-report)' $$log; \
+	    [ "$$(tail -1 $$log)" = PASS ] || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "clock-report: no pass, see build/checks/clock_report_*.log"; exit 1; fi

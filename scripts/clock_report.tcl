@@ -1,7 +1,9 @@
 source [file join [file dirname [info script]] .. flow settings.tcl]
 set def_file $layout_dir/$design.def
 set report_dir build/checks/clock_report
-set scenes {slow SS fast FF}
+# One corner a session, because a pin's arrival properties take the worst of every corner loaded.
+set scene $::env(CLOCK_CORNER)
+set process [dict get {slow SS typical TT fast FF} $scene]
 
 proc fail {message} {
   puts "clock-report: $message"
@@ -24,11 +26,9 @@ file mkdir $report_dir
 
 if {[catch {
   # LIBRARIES AND LAYOUT
-  define_corners {*}[dict keys $scenes]
-  dict for {corner process} $scenes {
-    foreach lib [corner_libs $process] {
-      read_liberty -corner $corner $lib
-    }
+  define_corners $scene
+  foreach lib [corner_libs $process] {
+    read_liberty -corner $scene $lib
   }
   read_lef $tech_lef
   foreach lef [concat $cell_lefs $macro_lefs] {
@@ -47,8 +47,8 @@ if {[catch {
 
   # PARASITICS
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $report_dir/$design.spef
-  read_spef $report_dir/$design.spef
+  write_spef $report_dir/${design}_$scene.spef
+  read_spef $report_dir/${design}_$scene.spef
 } message]} {
   fail $message
 }
@@ -75,15 +75,17 @@ foreach inst [$block getInsts] {
     default      { set cell_area [expr {$cell_area + $area}] }
   }
 }
-puts [format "FIGURE core_area_um2 %.1f" $core_area]
-puts [format "FIGURE cell_area_um2 %.1f" $cell_area]
-puts [format "FIGURE tap_area_um2 %.1f" $tap_area]
-puts [format "FIGURE macro_area_um2 %.1f" $macro_area]
-puts [format "FIGURE utilization_pct %.2f" [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]]
+if {$scene eq "slow"} {
+  puts [format "FIGURE core_area_um2 %.1f" $core_area]
+  puts [format "FIGURE cell_area_um2 %.1f" $cell_area]
+  puts [format "FIGURE tap_area_um2 %.1f" $tap_area]
+  puts [format "FIGURE macro_area_um2 %.1f" $macro_area]
+  puts [format "FIGURE utilization_pct %.2f" [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]]
+}
 
 # UNCLOCKED REGISTERS
 set unclocked [captured check_setup -no_clock -verbose]
-set unclocked_file $report_dir/unclocked.txt
+set unclocked_file $report_dir/unclocked_$scene.txt
 set stream [open $unclocked_file w]
 puts $stream $unclocked
 close $stream
@@ -98,21 +100,92 @@ if {[llength $clocks] == 0} {
 }
 foreach clock $clocks {
   set name [get_name $clock]
-  foreach scene [dict keys $scenes] {
-    set text [captured report_clock_latency -clocks $clock -scenes $scene]
-    set report $report_dir/latency_${name}_$scene.txt
-    set stream [open $report w]
-    puts $stream $text
-    close $stream
-    # The rising edge of the clock at every register and macro clock pin.
-    if {![regexp {rise -> rise.*?\n\s*(-?[\d.]+)\s+(-?[\d.]+) latency\s*\n\s*(-?[\d.]+) skew} $text \
-            -> earliest latest skew]} {
-      fail "no latency of $name at $scene in $report"
-    }
-    puts "FIGURE clock_${name}_${scene}_insertion_min_ps $earliest"
-    puts "FIGURE clock_${name}_${scene}_insertion_max_ps $latest"
-    puts "FIGURE clock_${name}_${scene}_skew_ps $skew"
+  set text [captured report_clock_latency -clocks $clock]
+  set report $report_dir/latency_${name}_$scene.txt
+  set stream [open $report w]
+  puts $stream $text
+  close $stream
+  # The rising edge of the clock at every register and macro clock pin.
+  if {![regexp {rise -> rise.*?\n\s*(-?[\d.]+)\s+(-?[\d.]+) latency\s*\n\s*(-?[\d.]+) skew} $text \
+          -> earliest latest skew]} {
+    fail "no latency of $name at $scene in $report"
   }
+  puts "FIGURE clock_${name}_${scene}_insertion_min_ps $earliest"
+  puts "FIGURE clock_${name}_${scene}_insertion_max_ps $latest"
+  puts "FIGURE clock_${name}_${scene}_skew_ps $skew"
 }
+
+# GATED GROUPS
+# Each clock pin of a register or macro belongs to the nearest clock gate above it in the tree,
+# or to its clock's root port where no gate is.
+proc clock_source {net} {
+  if {[dict exists $::net_groups $net]} {
+    return [dict get $::net_groups $net]
+  }
+  set group ""
+  foreach bterm [$net getBTerms] {
+    set group [$bterm getName]
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match $::clock_gate_master $master]} {
+      set group [$inst getName]
+    } else {
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          set group [clock_source [$input getNet]]
+        }
+      }
+    }
+  }
+  if {$group eq ""} {
+    fail "clock net [$net getName] has no driver"
+  }
+  dict set ::net_groups $net $group
+  return $group
+}
+
+set net_groups [dict create]
+set group_arrivals [dict create]
+set sinks [all_registers -clock_pins]
+if {[llength $sinks] == 0} {
+  fail "no register clock pin"
+}
+foreach pin $sinks {
+  set iterm [$block findITerm [get_full_name $pin]]
+  if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
+    fail "[get_full_name $pin] has no clock net"
+  }
+  set group [clock_source $net]
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq "" || [string is alpha $arrival]} {
+    fail "no clock arrival at [get_full_name $pin]"
+  }
+  dict lappend group_arrivals $group $arrival
+}
+
+set rows {}
+dict for {group arrivals} $group_arrivals {
+  set arrivals [lsort -real $arrivals]
+  set earliest [lindex $arrivals 0]
+  set latest [lindex $arrivals end]
+  lappend rows [list $group [llength $arrivals] $earliest $latest [expr {$latest - $earliest}]]
+}
+set rows [lsort -real -decreasing -index 4 $rows]
+set report $report_dir/gated_groups_$scene.txt
+set stream [open $report w]
+puts $stream [format "%-72s %6s %9s %9s %8s" group sinks "min ps" "max ps" "skew ps"]
+foreach row $rows {
+  puts $stream [format "%-72s %6d %9.2f %9.2f %8.2f" {*}$row]
+}
+close $stream
+set worst [lindex $rows 0]
+puts "FIGURE clock_groups_${scene} [llength $rows]"
+puts [format "FIGURE clock_group_${scene}_worst_skew_ps %.2f" [lindex $worst 4]]
+puts "clock-report: widest group at $scene is [lindex $worst 0] with [lindex $worst 1] sinks, see $report"
 
 puts PASS
