@@ -118,9 +118,9 @@ ci-floorplan: $(LAYOUT_DIR)/5_place.odb
 # FULL SIGN-OFF
 # Every check runs even after a failure, so that one run lists all the open work. The own checks
 # name no built file, so they never rebuild the layout under themselves.
-signoff: $(SYNTH_NETLIST) $(LAYOUT_DEF) $(LAYOUT_GDS)
+signoff: synth layout layout-handoff
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG) || status=1; \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 
