@@ -106,6 +106,13 @@ says = "idle power over the limit"
 needs = ["build/layout/binnacle_dtu.v", "build/layout/binnacle_dtu.def"]
 
 [[fault]]
+name = "slvt_everywhere"
+build = '''sed -i -E "s/ ([A-Za-z0-9]+_ASAP7_75t)_[RL] / \1_SL /" build/layout/binnacle_dtu.def'''
+command = "make vt-mix"
+says = "SLVT share"
+needs = ["build/layout/binnacle_dtu.def"]
+
+[[fault]]
 name = "clock_root_cut"
 build = '''sed -i "s/( clkbuf_0_clk A )//" build/layout/binnacle_dtu.def'''
 command = "make clock-report"
