@@ -60,3 +60,13 @@ detailed routing.
      - 0
      - 24,634, 53.0 % start, 58.2 % final
      - ``l4_rtl_freeze.rst``
+   * - L5
+     - as L4, from a clean checkout
+     - routed, whole sign-off, SIGNOFF PASS
+     - +18.2 (sign-off)
+     - 0
+     - +6.5 (sign-off)
+     - 10
+     - 0
+     - 24,634, 53.0 % start, 58.4 % final
+     - ``l5_clean_checkout.rst``

@@ -7,6 +7,8 @@ binnacle_dtu,bench_empty_window_latency_cycles,13
 binnacle_dtu,bench_idle_end_ns,5605.1
 binnacle_dtu,bench_idle_start_ns,3753.3
 binnacle_dtu,bench_lone_access_latency_cycles,13
+binnacle_dtu,bench_long_packets_after_stall_drain_bytes_per_cycle,16
+binnacle_dtu,bench_long_packets_drain_bytes_per_cycle,16
 binnacle_dtu,bench_out_of_order_max_wait_cycles,189
 binnacle_dtu,bench_random_phase0_drops,103
 binnacle_dtu,bench_random_phase1_drops,305
@@ -16,16 +18,16 @@ binnacle_dtu,bench_random_phase4_drops,0
 binnacle_dtu,bench_window_peak_slots,240
 binnacle_dtu,bench_workload_end_ns,3753.3
 binnacle_dtu,bench_workload_start_ns,783.3
-binnacle_dtu,cell_area_um2,11519.8
+binnacle_dtu,cell_area_um2,11575.6
 binnacle_dtu,core_area_um2,24634.4
 binnacle_dtu,die_area_um2,26034
 binnacle_dtu,excepted_endpoints,4514
 binnacle_dtu,exceptions,17
-binnacle_dtu,hold_slack_ns,0.003384
+binnacle_dtu,hold_slack_ns,0.006453
 binnacle_dtu,max_delays_ns,10.9259
 binnacle_dtu,period_ns,0.9259
-binnacle_dtu,power_mw,65.1184
-binnacle_dtu,setup_slack_ns,0.01925
+binnacle_dtu,power_mw,65.1379
+binnacle_dtu,setup_slack_ns,0.018166
 binnacle_dtu,synth_cells,62743
 binnacle_dtu,timed_endpoints,54676
-binnacle_dtu,wire_length_um,578504
+binnacle_dtu,wire_length_um,578732
