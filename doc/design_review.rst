@@ -118,7 +118,7 @@ also runs alone with its own ``+test=`` name.
      - C0 gates and gates enabled from ``atb_ready`` are leaf gates beside
        their registers
      - sign-off slack in ``func`` at 925.9 ps on the routed revision 1 layout
-       (setup and hold met at SS, TT and FF, run L4 in ``runs/``); 888.9 ps
+       (setup and hold met at SS, TT and FF, runs L4 and L5 in ``runs/``); 888.9 ps
        planned with revision 2
    * - R10
      - Sign-off adds the macro power figures on top of the Liberty clock power
@@ -127,7 +127,7 @@ also runs alone with its own ``+test=`` name.
      - medium
      - straps and stacks over every macro sized for 8.6 mW at 1.125 GHz,
        macro clocks gated when idle
-     - sign-off ``ir`` on revision 1 passed (run L4); revision 2 planned
+     - sign-off ``ir`` on revision 1 passed (runs L4 and L5); revision 2 planned
    * - R11
      - A window row from 0.2 to 0.5 of the width leaves a 16 um gap, about
        405 um2 against about 500 um2 of slot state, C4 registers, hold
@@ -136,9 +136,9 @@ also runs alone with its own ``+test=`` name.
      - medium
      - 28 um gap between each core's banks, buses crossing in the middle band
        on M4 and M6, macro pins facing open rows
-     - global route of runs L1 to L4: 19 gcell edges over the adjusted
-       capacity, none over the real one, 0 router violations, layout
-       picture in ``doc/images/layout.png``
+     - global route of run L5: 10 gcell edges one track over the adjusted
+       capacity (19 in runs L1 to L4), none over the real one, 0 router
+       violations, layout picture in ``doc/images/layout.png``
    * - R12
      - Slot state (13% of the flip-flops) had no clock gate. About 2,900 hold
        buffers at the macro inputs were not counted. SDFHx1 clock-to-Q is
@@ -146,7 +146,7 @@ also runs alone with its own ``+test=`` name.
      - medium
      - slot state gated in groups of 16, hold buffers in the area estimate,
        timing budget corrected
-     - idle power check (``make idle-power``: 13.58% of full load on run L4),
+     - idle power check (``make idle-power``: 13.74% of full load on run L5),
        ``+test=filter`` and the synthesis cell count by unit (``make synth``,
        1,229 flip-flops and 28 clock gates a window)
    * - R13
