@@ -1,5 +1,6 @@
 TOP := binnacle_dtu
 CONFIG := signoff/$(TOP).toml
+CONFIG_REV2 := signoff/$(TOP)_rev2.toml
 SIGNOFF := signoff
 
 # SOURCES
@@ -40,6 +41,7 @@ OWN_CHECKS := four-state scan-shift idle-power clock-report vt-mix floorplan
 include tools/tools.mk
 include scripts/checks.mk
 -include flow/flow.mk
+include eco/eco.mk
 
 .DEFAULT_GOAL := all
 .PHONY: all synth equivalence equivalence-placed check early bench model ci ci-bench ci-early ci-floorplan \
@@ -118,10 +120,12 @@ ci-floorplan: $(LAYOUT_DIR)/5_place.odb
 # FULL SIGN-OFF
 # Every check runs even after a failure, so that one run lists all the open work. The own checks
 # name no built file, so they never rebuild the layout under themselves.
-signoff: synth layout layout-handoff
+signoff: synth layout layout-handoff eco
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	$(SIGNOFF) run $(CONFIG_REV2) $(SIGNOFF_ARGS) --out build/signoff/$(TOP)_rev2 || status=1; \
+	$(MAKE) --no-print-directory -k own-checks LAYOUT_DIR=$(ECO_DIR) || status=1; \
 	exit $$status
 
 own-checks: $(OWN_CHECKS)
