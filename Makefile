@@ -120,7 +120,7 @@ ci-floorplan: $(LAYOUT_DIR)/5_place.odb
 # FULL SIGN-OFF
 # Every check runs even after a failure, so that one run lists all the open work. The own checks
 # name no built file, so they never rebuild the layout under themselves.
-signoff: synth layout layout-handoff eco
+signoff: synth layout layout-handoff eco eco-handoff
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \

@@ -44,3 +44,22 @@ $(ECO_DIR)/$(TOP).gds: $(ECO_DIR)/$(TOP).def flow/merge_gds.py
 	    $(addprefix --lef ,$(LAYOUT_LEFS)) $(addprefix --gds ,$(LAYOUT_CELL_GDS)) \
 	    --allow-empty 'fake.*' --out $@ > $(ECO_DIR)/logs/merge_gds.log 2>&1 \
 	    || { tail -20 $(ECO_DIR)/logs/merge_gds.log; exit 1; }
+
+# HAND-OFF
+# The views of revision 2 come from the last round's database at 888.9 ps. The wires are those of
+# revision 1, so its extracted parasitics serve.
+$(ECO_DIR)/$(TOP)_%.lib: $(ECO_LAST).odb $(LAYOUT_DIR)/stamps/views.sha
+	@echo "revision 2 views at $*"
+	@cp $(LAYOUT_DIR)/$(TOP).spef $(ECO_DIR)/$(TOP).spef
+	@LAYOUT_DIR=$(ECO_DIR) LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS) VIEW_STAGE=$(notdir $(ECO_LAST)) \
+	    VIEW_CORNER=$* VIEW_CLOCK_PERIOD=$(ECO_PERIOD) $(PNR) -exit -no_splash -log $(ECO_DIR)/logs/views_$*.log \
+	    flow/views.tcl > /dev/null 2>&1 || { tail -30 $(ECO_DIR)/logs/views_$*.log; exit 1; }
+
+$(ECO_DIR)/$(TOP).lef: $(ECO_DIR)/$(TOP)_slow.lib ;
+
+eco-handoff: $(ECO_DIR)/$(TOP).gds $(ECO_DIR)/$(TOP).lef $(ECO_DIR)/$(TOP)_slow.lib $(ECO_DIR)/$(TOP)_fast.lib
+	@mkdir -p $(ECO_HANDOFF_DIR)
+	cp $(ECO_DIR)/$(TOP).gds $(ECO_DIR)/$(TOP).lef $(ECO_DIR)/$(TOP)_slow.lib $(ECO_DIR)/$(TOP)_fast.lib \
+	    $(ECO_DIR)/$(TOP).v $(ECO_DIR)/$(TOP).spef $(ECO_DIR)/$(TOP).def $(ECO_HANDOFF_DIR)/
+	cp $(ECO_DIR)/views_slow.sdc $(ECO_HANDOFF_DIR)/$(TOP)_views.sdc
+	cp constraints/func.sdc constraints/shift.sdc $(ECO_HANDOFF_DIR)/

@@ -6,6 +6,10 @@ set view_corner $::env(VIEW_CORNER)
 set corners [dict filter $corners key $view_corner]
 set source_sdc [open $constraints]
 set view_sdc [open $layout_dir/views_$view_corner.sdc w]
+# Revision 2 writes its views at its own clock.
+if {[info exists ::env(VIEW_CLOCK_PERIOD)]} {
+  puts $view_sdc "set clk_period $::env(VIEW_CLOCK_PERIOD)"
+}
 foreach line [split [read $source_sdc] \n] {
   if {![regexp {^\s*set_driving_cell\M} $line]} {
     puts $view_sdc $line
@@ -15,7 +19,7 @@ close $source_sdc
 close $view_sdc
 set constraints $layout_dir/views_$view_corner.sdc
 
-set stage_input 8_finish
+set stage_input [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "8_finish"}]
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 
