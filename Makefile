@@ -125,7 +125,7 @@ signoff: synth layout layout-handoff eco eco-handoff
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	$(SIGNOFF) run $(CONFIG_REV2) $(SIGNOFF_ARGS) --out build/signoff/$(TOP)_rev2 || status=1; \
-	$(MAKE) --no-print-directory -k own-checks LAYOUT_DIR=$(ECO_DIR) || status=1; \
+	$(MAKE) --no-print-directory -k own-checks LAYOUT_DIR=$(ECO_DIR) CLOCK_PERIOD_NS=$(ECO_PERIOD_NS) || status=1; \
 	exit $$status
 
 own-checks: $(OWN_CHECKS)

@@ -3,6 +3,7 @@
 # the database of the one before; the last round's result is the revision 2 layout.
 ECO_DIR ?= build/eco
 ECO_PERIOD := 888.9
+ECO_PERIOD_NS := 0.8889
 ECO_ROUNDS := 1
 ECO_SETUP_MARGIN_1 := 0
 ECO_LAST := $(ECO_DIR)/round_$(lastword $(ECO_ROUNDS))

@@ -16,7 +16,8 @@ scan-shift:
 
 idle-power:
 	SIM_RUN='$(SIM_RUN)' python3 -B scripts/idle_power.py --netlist $(LAYOUT_DIR)/$(TOP).v \
-	    --def $(LAYOUT_DIR)/$(TOP).def --timer $(PNR) --threads $(CHECK_THREADS) $(BENCH_FILES)
+	    --def $(LAYOUT_DIR)/$(TOP).def --timer $(PNR) --threads $(CHECK_THREADS) \
+	    $(if $(CLOCK_PERIOD_NS),--period-ns $(CLOCK_PERIOD_NS)) $(BENCH_FILES)
 
 clock-report:
 	@mkdir -p build/checks

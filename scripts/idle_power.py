@@ -212,7 +212,10 @@ def power_script(args, folder, saif_files):
              "foreach lib [corner_libs TT] {", "  read_liberty $lib", "}",
              "read_lef $tech_lef", "foreach lef [concat $cell_lefs $macro_lefs] {", "  read_lef $lef", "}",
              f"read_def {args.def_file}", "",
-             "# CONSTRAINTS", "set ::clock_tree_built 1", f"read_sdc {args.sdc}",
+             "# CONSTRAINTS", "set ::clock_tree_built 1"]
+    if args.period_ns is not None:
+        lines += [f"set clk_period {args.period_ns * 1000.0:.1f}"]
+    lines += [f"read_sdc {args.sdc}",
              "set_propagated_clock [all_clocks]", "",
              "# PARASITICS",
              "extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules",
@@ -248,6 +251,7 @@ def main():
     parser.add_argument("--out", default="build/checks/idle_power")
     parser.add_argument("--timer", default="openroad", help="the program that runs the power analysis")
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--period-ns", type=float, help="core clock period of the workload, if not the SDC's default")
     parser.add_argument("bench", nargs="+", help="the bench's files, in compile order")
     args = parser.parse_args()
 
@@ -283,6 +287,8 @@ def run(args):
     with open(file_list, "w") as files:
         files.write("\n".join(cell_files + MACRO_MODELS + [args.netlist] + args.bench + [wrapper]) + "\n")
     command = simulator.replace("@TOP@", WRAPPER).replace("@FILES@", file_list) + " " + WORKLOAD
+    if args.period_ns is not None:
+        command += f" +period_ns={args.period_ns}"
     log_path = os.path.join(args.out, "sim.log")
     if os.path.exists(vcd_path):
         os.remove(vcd_path)

@@ -19,6 +19,12 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# POWER
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
 # OWN CHECKS SEEN TO FAIL
 [[fault]]
 name = "four_state_undriven_afready"

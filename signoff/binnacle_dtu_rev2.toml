@@ -18,6 +18,13 @@ vars = { clk_period = "888.9" }
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# POWER
+# The workload runs at the revision 2 clock.
+[power]
+workload = "test=workload +period_ns=0.8889"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
 # FROZEN
 # Pins, macros, grid, clock gates and the clock tree stay as in revision 1, and no cell moves:
 # the rounds change only the threshold flavour of cells in place.
