@@ -118,8 +118,8 @@ also runs alone with its own ``+test=`` name.
      - C0 gates and gates enabled from ``atb_ready`` are leaf gates beside
        their registers
      - sign-off slack in ``func`` at 925.9 ps on the routed revision 1 layout
-       (setup and hold met at SS, TT and FF, runs L4 and L5 in ``runs/``); 888.9 ps
-       planned with revision 2
+       (setup and hold met at SS, TT and FF, runs L4 and L5 in ``runs/``), and
+       at 888.9 ps on revision 2 (run E1)
    * - R10
      - Sign-off adds the macro power figures on top of the Liberty clock power
        (about 2.9 mW a clock pin at 1.08 GHz), so a busy macro draws about
@@ -127,7 +127,8 @@ also runs alone with its own ``+test=`` name.
      - medium
      - straps and stacks over every macro sized for 8.6 mW at 1.125 GHz,
        macro clocks gated when idle
-     - sign-off ``ir`` on revision 1 passed (runs L4 and L5); revision 2 planned
+     - sign-off ``ir`` passed on revision 1 (runs L4 and L5) and on revision 2
+       with the workload at 888.9 ps (run E1)
    * - R11
      - A window row from 0.2 to 0.5 of the width leaves a 16 um gap, about
        405 um2 against about 500 um2 of slot state, C4 registers, hold

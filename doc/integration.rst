@@ -153,7 +153,9 @@ Hand-off views
 --------------
 
 Each revision is delivered with the same set of views, built by make from the
-routed database of that revision.
+routed database of that revision: ``make layout-handoff`` gathers revision 1
+in ``build/handoff/rev1`` and ``make eco-handoff`` revision 2 in
+``build/handoff/rev2``.
 
 .. list-table::
    :header-rows: 1
@@ -165,17 +167,21 @@ routed database of that revision.
    * - LEF
      - abstract with pins, obstructions on M1 to M7 and the M9 supply pins
    * - Liberty
-     - timing model at SS, TT and FF
+     - timing model at SS and FF, each written in a session of its own
    * - netlist
      - routed Verilog netlist with scan stitched
    * - SPEF
      - extracted parasitics
    * - SDC
-     - constraints for ``func`` and ``shift``
+     - constraints for ``func`` and ``shift``, and the constraints the timing
+       models were written with
 
 Revision 2 keeps revision 1's pins, macros, grid and outline, so its LEF has
 the same size, pins and obstructions, and the chip can swap one revision for
-the other without changing its floorplan.
+the other without changing its floorplan. The ``func`` constraints of revision
+2 are the same file read after ``set clk_period 888.9``. Its cells differ from
+revision 1 only in threshold flavour, in place, so the netlist and the GDS
+differ and the wires and SPEF do not.
 
 Sign-off status
 ---------------

@@ -1153,7 +1153,10 @@ rounds, never by a new synthesis or placement.
   touched (added, moved, resized or swapped).
 
 Revision 2 has about 34 ps less per stage than revision 1 (700 to 666 ps of
-logic). The ECO scripts are kept beside the revision 1 flow, so that make
+logic). The first round swaps cells to a faster threshold flavour of the same
+footprint and nothing else, so no cell moves and no wire changes. A later
+round that needs buffering or resizing must legalize and route incrementally
+and stay within the 3% above. The ECO scripts are kept beside the revision 1 flow, so that make
 rebuilds revision 1 unchanged and then derives revision 2 from it. Revision 2
 has its own sign-off configuration with the same limits, its own clock and a
 record of what is frozen.

@@ -70,3 +70,13 @@ detailed routing.
      - 0
      - 24,634, 53.0 % start, 58.4 % final
      - ``l5_clean_checkout.rst``
+   * - E1
+     - L5 layout, revision 2 ECO round 1 at 888.9 ps
+     - 244 threshold swaps in place, whole sign-off, SIGNOFF PASS
+     - +7.2 (sign-off)
+     - 0
+     - +6.5 (sign-off)
+     - no routing change
+     - 0
+     - 24,634, 58.4 % final
+     - ``e1_first_eco_round.rst``

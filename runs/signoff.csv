@@ -31,3 +31,36 @@ binnacle_dtu,setup_slack_ns,0.018166
 binnacle_dtu,synth_cells,62743
 binnacle_dtu,timed_endpoints,54676
 binnacle_dtu,wire_length_um,578732
+binnacle_dtu_rev2,bench_burst_drops,0
+binnacle_dtu_rev2,bench_burst_overflow_records,0
+binnacle_dtu_rev2,bench_cycles,6137
+binnacle_dtu_rev2,bench_drain_bytes_per_cycle,16
+binnacle_dtu_rev2,bench_empty_window_latency_cycles,13
+binnacle_dtu_rev2,bench_idle_end_ns,5605.1
+binnacle_dtu_rev2,bench_idle_start_ns,3753.3
+binnacle_dtu_rev2,bench_lone_access_latency_cycles,13
+binnacle_dtu_rev2,bench_long_packets_after_stall_drain_bytes_per_cycle,16
+binnacle_dtu_rev2,bench_long_packets_drain_bytes_per_cycle,16
+binnacle_dtu_rev2,bench_out_of_order_max_wait_cycles,189
+binnacle_dtu_rev2,bench_random_phase0_drops,103
+binnacle_dtu_rev2,bench_random_phase1_drops,305
+binnacle_dtu_rev2,bench_random_phase2_drops,3
+binnacle_dtu_rev2,bench_random_phase3_drops,5
+binnacle_dtu_rev2,bench_random_phase4_drops,0
+binnacle_dtu_rev2,bench_window_peak_slots,240
+binnacle_dtu_rev2,bench_workload_end_ns,3753.3
+binnacle_dtu_rev2,bench_workload_start_ns,783.3
+binnacle_dtu_rev2,cell_area_um2,11575.6
+binnacle_dtu_rev2,cells_changed_pct,0
+binnacle_dtu_rev2,core_area_um2,24634.4
+binnacle_dtu_rev2,die_area_um2,26034
+binnacle_dtu_rev2,excepted_endpoints,4514
+binnacle_dtu_rev2,exceptions,17
+binnacle_dtu_rev2,hold_slack_ns,0.006453
+binnacle_dtu_rev2,max_delays_ns,10.8889
+binnacle_dtu_rev2,period_ns,0.8889
+binnacle_dtu_rev2,power_mw,66.6006
+binnacle_dtu_rev2,setup_slack_ns,0.00724
+binnacle_dtu_rev2,synth_cells,62743
+binnacle_dtu_rev2,timed_endpoints,54676
+binnacle_dtu_rev2,wire_length_um,578732
