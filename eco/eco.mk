@@ -9,12 +9,12 @@ ECO_SETUP_MARGIN_1 := 0
 ECO_LAST := $(ECO_DIR)/round_$(lastword $(ECO_ROUNDS))
 ECO_HANDOFF_DIR ?= build/handoff/rev2
 
-.PHONY: eco eco-handoff eco-checks
+.PHONY: eco eco-handoff
 
 eco: $(ECO_DIR)/$(TOP).gds
 
 $(ECO_DIR)/stamps/round.sha: FORCE
-	@scripts/content_stamp $@ '$(PNR_VERSION) $(ECO_PERIOD)' eco/timing_round.tcl $(LAYOUT_COMMON) \
+	@scripts/content_stamp $@ '$(PNR_VERSION) $(ECO_PERIOD) $(ECO_SETUP_MARGIN_1)' eco/timing_round.tcl $(LAYOUT_COMMON) \
 	    $(LAYOUT_SDC) $(LAYOUT_HOOKS)
 
 # $(call eco_round,N,INPUT_DB) runs round N on INPUT_DB with the extracted wires of revision 1.
