@@ -45,7 +45,7 @@ include eco/eco.mk
 
 .DEFAULT_GOAL := all
 .PHONY: all synth equivalence equivalence-placed check early bench model ci ci-bench ci-early ci-floorplan \
-    signoff own-checks vt-mix floorplan clean FORCE
+    signoff own-checks views vt-mix floorplan clean FORCE
 .DELETE_ON_ERROR:
 
 all: synth
@@ -129,6 +129,16 @@ signoff: synth layout layout-handoff eco eco-handoff
 	exit $$status
 
 own-checks: $(OWN_CHECKS)
+
+# COMMITTED VIEWS
+# The LEF and Liberty of each revision are kept in views/, and the sign-off run compares them with
+# the ones it has just built. Renew them after a change that moves the layout or its constraints.
+VIEW_FILES := $(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib
+
+views: layout-handoff eco-handoff
+	mkdir -p views/rev1 views/rev2
+	cp $(addprefix $(HANDOFF_DIR)/,$(VIEW_FILES)) views/rev1/
+	cp $(addprefix $(ECO_HANDOFF_DIR)/,$(VIEW_FILES)) views/rev2/
 
 vt-mix:
 	python3 scripts/cell_counts.py $(LAYOUT_DEF) --max-slvt-percent 35

@@ -53,7 +53,7 @@ $(ECO_DIR)/$(TOP)_%.lib: $(ECO_LAST).odb $(LAYOUT_DIR)/stamps/views.sha
 	@echo "revision 2 views at $*"
 	@cp $(LAYOUT_DIR)/$(TOP).spef $(ECO_DIR)/$(TOP).spef
 	@LAYOUT_DIR=$(ECO_DIR) LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS) VIEW_STAGE=$(notdir $(ECO_LAST)) \
-	    VIEW_CORNER=$* VIEW_CLOCK_PERIOD=$(ECO_PERIOD) $(PNR) -exit -no_splash -log $(ECO_DIR)/logs/views_$*.log \
+	    VIEW_CORNER=$* VIEW_CLOCK_PERIOD=$(ECO_PERIOD) VIEW_REVISION=2 $(PNR) -exit -no_splash -log $(ECO_DIR)/logs/views_$*.log \
 	    flow/views.tcl > /dev/null 2>&1 || { tail -30 $(ECO_DIR)/logs/views_$*.log; exit 1; }
 
 $(ECO_DIR)/$(TOP).lef: $(ECO_DIR)/$(TOP)_slow.lib ;

@@ -19,6 +19,16 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# COMMITTED VIEWS
+# make views renews them from build/handoff/rev1.
+[[rebuilt]]
+committed = "views/rev1/*.lef"
+built = "build/handoff/rev1/*.lef"
+
+[[rebuilt]]
+committed = "views/rev1/*.lib"
+built = "build/handoff/rev1/*.lib"
+
 # POWER
 [power]
 workload = "test=workload"

@@ -18,6 +18,16 @@ vars = { clk_period = "888.9" }
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# COMMITTED VIEWS
+# make views renews them from build/handoff/rev2.
+[[rebuilt]]
+committed = "views/rev2/*.lef"
+built = "build/handoff/rev2/*.lef"
+
+[[rebuilt]]
+committed = "views/rev2/*.lib"
+built = "build/handoff/rev2/*.lib"
+
 # POWER
 # The workload runs at the revision 2 clock.
 [power]
