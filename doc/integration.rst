@@ -153,35 +153,61 @@ Hand-off views
 --------------
 
 Each revision is delivered with the same set of views, built by make from the
-routed database of that revision: ``make layout-handoff`` gathers revision 1
-in ``build/handoff/rev1`` and ``make eco-handoff`` revision 2 in
-``build/handoff/rev2``.
+routed database of that revision. The LEF and the two timing models are also
+kept in the repository under ``views/``, and each sign-off run compares them
+with the ones it has just built.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - contents
-   * - GDS
-     - full layout, kit cells and macros merged
-   * - LEF
-     - abstract with pins, obstructions on M1 to M7 and the M9 supply pins
-   * - Liberty
-     - timing model at SS and FF, each written in a session of its own
-   * - netlist
-     - routed Verilog netlist with scan stitched
-   * - SPEF
-     - extracted parasitics
-   * - SDC
-     - constraints for ``func`` and ``shift``, and the constraints the timing
-       models were written with
+     - revision 1
+     - revision 2
+   * - LEF abstract
+     - ``views/rev1/binnacle_dtu.lef``
+     - ``views/rev2/binnacle_dtu.lef``
+   * - Liberty, SS (0.63 V, 100 C)
+     - ``views/rev1/binnacle_dtu_slow.lib``
+     - ``views/rev2/binnacle_dtu_slow.lib``
+   * - Liberty, FF
+     - ``views/rev1/binnacle_dtu_fast.lib``
+     - ``views/rev2/binnacle_dtu_fast.lib``
+   * - written from
+     - ``build/layout/8_finish.odb``
+     - ``build/eco/round_1.odb``
+   * - ``clk`` in the timing models
+     - 925.9 ps
+     - 888.9 ps
+   * - constraints of the timing models
+     - ``constraints/func.sdc`` without its ``set_driving_cell`` line
+     - the same, read after ``set clk_period 888.9``
+   * - make target
+     - ``make layout-handoff``
+     - ``make eco-handoff``
+   * - all views gathered in
+     - ``build/handoff/rev1``
+     - ``build/handoff/rev2``
+
+``make views`` copies the LEF and Liberty of both revisions into ``views/``.
+The gathered folders also hold the GDS (kit cells and macros merged), the
+routed Verilog netlist with scan stitched, the extracted SPEF, the DEF, the
+``func`` and ``shift`` constraints, and the constraints that the timing models
+were written with (``binnacle_dtu_views.sdc``). GDS, DEF, netlists and SPEF are
+built, never kept in the repository.
+
+Each timing model is written from one corner loaded alone, with the extracted
+parasitics of the routed block, because a second loaded corner would leak its
+delays into the model. The constraints drop the input driving cell, so that no
+arc carries the delay of a driver that the chip provides itself. The chip's
+own drivers and loads are then applied at the top. Minimum (early) arcs are
+the timing groups that carry an ``sdf_cond``. The ``shift`` mode has no timing
+model, and its timing at the top follows from the netlist and the SPEF.
 
 Revision 2 keeps revision 1's pins, macros, grid and outline, so its LEF has
-the same size, pins and obstructions, and the chip can swap one revision for
-the other without changing its floorplan. The ``func`` constraints of revision
-2 are the same file read after ``set clk_period 888.9``. Its cells differ from
-revision 1 only in threshold flavour, in place, so the netlist and the GDS
-differ and the wires and SPEF do not.
+the same size, pins and obstructions (the two LEF files differ only in their
+first line), and it swaps in for revision 1 without a floorplan change. Its cells differ from revision 1 only in threshold flavour,
+in place, so the netlist, the GDS and the timing models differ and the wires
+and SPEF do not.
 
 Sign-off status
 ---------------
