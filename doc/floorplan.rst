@@ -2,145 +2,539 @@ Binnacle-DTU floorplan
 ======================
 
 The floorplan follows the data flow from the access pins on the west edge to
-ATB on the east edge. The rules and the outline arithmetic are in the
-specification ("Floorplan", "Power grid and static IR drop"). This note gives
-the placement rules in the form the layout scripts use, so that every position
-follows from the outline, and the values they give at the estimated outline
-of 180 x 120 um. Coordinates are in um from the lower-left corner of the core.
+ATB on the east edge. Core 0's window macros stand in a row along the north
+edge and core 1's along the south edge, and the trace FIFO macros stand in the
+east third. The compressor is meant to fill the middle band between the rows,
+and the packer the space east of them. The reasons for the rules are given in
+the specification (sections "Floorplan" and "Power grid and static IR drop").
+This note gives the rules as the layout scripts apply them and the figures
+that they produced.
+
+The figures of the built layout below are taken from the final routed DEF
+(``build/layout/binnacle_dtu.def``, built at commit fb813b5, whose layout
+inputs are those of run L5) by ``scripts/floorplan_report.py``, which
+also reads the floorplan DEF for the outline arithmetic:
+
+.. code-block:: sh
+
+   python3 scripts/floorplan_report.py build/layout/binnacle_dtu.def \
+       --floorplan build/layout/1_floorplan.def
+
+The allowed pin spans follow from the rules of the pin script. Coordinates are
+in um from the lower-left corner of the core, except for the pins, which are
+given from the lower-left corner of the die.
 
 Outline
 -------
 
-The core area is the synthesized cell area (flip-flops counted at the size of
-their scan replacements) plus the macro area, divided by 0.53. The height is
-the square root of that area over 1.5, rounded up to a multiple of 2.16 um
-(where rows and M4 tracks line up), and the width follows, rounded up to a
-multiple of 0.432 um (sites and M5 tracks). The die has a margin of 2.16 um
-around the core. A change in the cell count moves every coordinate below in
-proportion, except the fixed gaps.
+The core area is the synthesized cell area plus the macro area, divided by the
+starting utilization of 0.53. Flip-flops are counted at the size of their scan
+replacements. The height is the square root of that area over 1.5, rounded up
+to a multiple of 2.16 um (where rows and M4 tracks line up). The width follows
+from the area and is rounded up to a multiple of 0.432 um (sites and M5
+tracks). The die has a margin of 2.16 um around the core.
 
-Synthesis of the current RTL gives about 10,770 um2 of standard cells with the
-flip-flops at their scan size, plus 2,715 um2 of macros. At 53% that is about
-25,400 um2, a core of about 193 x 132 um. The positions below are still given
-at the 180 x 120 um estimate and scale with the outline.
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - value
+   * - standard cells at the floorplan, scan flip-flops
+     - 10,335.4 um2
+   * - macros (eight 128x64, two 64x64)
+     - 2,715.3 um2
+   * - core area needed at 53%
+     - 13,050.7 / 0.53 = 24,624.1 um2
+   * - height
+     - sqrt(24,624.1 / 1.5) = 128.125 um, rounded up to 60 x 2.16 = 129.600 um
+   * - width
+     - 24,624.1 / 129.600 = 190.001 um, rounded up to 440 x 0.432 = 190.080 um
+   * - core
+     - 190.080 x 129.600 um (24,634.4 um2), width over height 1.467
+   * - die
+     - 194.400 x 133.920 um (26,034.0 um2)
+   * - utilization at the floorplan
+     - 52.98%
+   * - utilization routed
+     - 58.01% (11,575.6 um2 of standard cells without taps, fill and decaps)
+
+Before the first synthesis, the specification's estimate of 11,379 um2 of cells
+and macros gave a core of about 180 x 120 um. Synthesis gives 13,050.7 um2, and
+the layout is built at the larger outline above.
 
 Macros
 ------
 
-Every macro keeps a placement halo of 2 um. The ``fakeregfile`` pins lie on
-the west edge in R0 and on the east edge in MY.
+The macro script places the macros from the outline alone:
 
-.. list-table::
+- Each window row starts at 0.2 of the core width and is flush with the top
+  (core 0) or bottom (core 1) of the core, so no narrow rows are left beside
+  it.
+- The two macros of a bank abut. The gap between a core's even bank
+  (``g_bank[0]``) and odd bank (``g_bank[1]``) is 28 um.
+- The two FIFO macros abut, start at 0.78 of the core width and are centred
+  vertically on the 2.16 um grid.
+- Each pair is then moved east by less than 50 nm, so that no M5 track crosses
+  a pin edge. The built row starts at 38.044 um instead of 38.016 um for that
+  reason.
+- The ``fakeregfile`` pins lie on its west edge, so R0 faces the pins west and
+  MY faces them east. The outer macro of each bank faces the open rows outside
+  the window row, and the inner macro faces the gap.
+- Every macro keeps a halo of 2 um, and M5 is blocked over a 0.1 um band along
+  each pin edge.
+
+.. list-table:: Macros as built
    :header-rows: 1
 
-   * - macros
-     - position
-     - orientation, pins facing
-     - at the estimate
-   * - core 0 window row
-     - flush with the top of the core, starting at 0.2 of the core width
-     - even bank outer R0 (west, ingress rows), even bank inner MY (east,
-       gap), odd bank inner R0 (west, gap), odd bank outer MY (east, packer
-       rows)
-     - x 36.0 to 97.4, y 86.4 to 120
-   * - core 1 window row
-     - flush with the bottom of the core, same x
-     - as core 0
-     - x 36.0 to 97.4, y 0 to 33.6
-   * - trace FIFO
-     - two macros back to back, starting at 0.78 of the core width, centred
-       vertically
-     - west macro R0 (west, packer), east macro MY (east, output stage)
-     - x 140.4 to 157.1, y 46 to 74
+   * - instance
+     - role
+     - lower-left
+     - upper-right
+     - orientation
+     - pins face
+   * - ``g_window[0].u_window.g_bank[0].u_high.u_macro``
+     - core 0, even bank, outer
+     - 38.044, 96.000
+     - 46.404, 129.600
+     - R0
+     - west
+   * - ``g_window[0].u_window.g_bank[0].u_low.u_macro``
+     - core 0, even bank, inner
+     - 46.404, 96.000
+     - 54.764, 129.600
+     - MY
+     - east (gap)
+   * - ``g_window[0].u_window.g_bank[1].u_high.u_macro``
+     - core 0, odd bank, inner
+     - 82.780, 96.000
+     - 91.140, 129.600
+     - R0
+     - west (gap)
+   * - ``g_window[0].u_window.g_bank[1].u_low.u_macro``
+     - core 0, odd bank, outer
+     - 91.140, 96.000
+     - 99.500, 129.600
+     - MY
+     - east
+   * - ``g_window[1].u_window.g_bank[0].u_high.u_macro``
+     - core 1, even bank, outer
+     - 38.044, 0.000
+     - 46.404, 33.600
+     - R0
+     - west
+   * - ``g_window[1].u_window.g_bank[0].u_low.u_macro``
+     - core 1, even bank, inner
+     - 46.404, 0.000
+     - 54.764, 33.600
+     - MY
+     - east (gap)
+   * - ``g_window[1].u_window.g_bank[1].u_high.u_macro``
+     - core 1, odd bank, inner
+     - 82.780, 0.000
+     - 91.140, 33.600
+     - R0
+     - west (gap)
+   * - ``g_window[1].u_window.g_bank[1].u_low.u_macro``
+     - core 1, odd bank, outer
+     - 91.140, 0.000
+     - 99.500, 33.600
+     - MY
+     - east
+   * - ``u_trace_fifo.u_ram_high.u_macro``
+     - trace FIFO, west
+     - 148.300, 51.840
+     - 156.660, 79.840
+     - R0
+     - west (packer)
+   * - ``u_trace_fifo.u_ram_low.u_macro``
+     - trace FIFO, east
+     - 156.660, 51.840
+     - 165.020, 79.840
+     - MY
+     - east (output stage)
 
-The two macros of a bank abut. The gap between a core's banks is 28 um (x 52.7
-to 80.7 at the estimate). The strip between the FIFO macros and the east edge
-(about 23 um) holds the skid, byte counts and ATB output register.
+The window rows span 0.200 to 0.523 of the core width and the FIFO starts at
+0.780. The macro script fails, before anything else is placed, on a macro whose
+pins face less than 6 um of free core and on a row strip beside, above or below
+a macro that is narrower than 14 um, because such rows get no tap cells. The
+narrowest strips as built are 25.06 um east of the FIFO and 38.04 um west of
+the window rows. The floorplan check also holds the macros to R0 and MY.
 
-The macro script fails, before anything else is placed, on a macro whose pins
-face less than 6 um of free core and on a row strip beside or above a macro
-that is narrower than 14 um, because such rows get no tap cells. The
-floorplan check also holds the macros to R0 and MY.
+Gaps and strips
+---------------
+
+The table gives each space between the macros and how full it is after
+routing. "Full" is the standard-cell area inside the window (cells clipped to
+its edges, without taps, fill and decaps) over the row area inside it. The rows
+stop 2 um short of every macro, so a gap of 28.02 um holds 803.8 um2 of rows.
+
+.. list-table:: Windows between the macros, routed
+   :header-rows: 1
+
+   * - window
+     - x
+     - y
+     - size, um
+     - rows, um2
+     - cells, um2
+     - full
+   * - gap, core 0
+     - 54.76 to 82.78
+     - 96.00 to 129.60
+     - 28.02 x 33.60
+     - 803.8
+     - 452.5
+     - 56.3%
+   * - gap, core 1
+     - 54.76 to 82.78
+     - 0.00 to 33.60
+     - 28.02 x 33.60
+     - 803.8
+     - 476.8
+     - 59.3%
+   * - middle band
+     - 0.00 to 190.08
+     - 33.60 to 96.00
+     - 190.08 x 62.40
+     - 11,019.5
+     - 6,407.5
+     - 58.1%
+   * - middle band under the rows
+     - 38.04 to 99.50
+     - 33.60 to 96.00
+     - 61.46 x 62.40
+     - 3,681.7
+     - 1,997.8
+     - 54.3%
+   * - west of the rows
+     - 0.00 to 38.04
+     - 0.00 to 129.60
+     - 38.04 x 129.60
+     - 4,786.1
+     - 2,729.8
+     - 57.0%
+   * - east of the rows, west of the FIFO
+     - 99.50 to 148.30
+     - 0.00 to 129.60
+     - 48.80 x 129.60
+     - 6,115.2
+     - 3,577.1
+     - 58.5%
+   * - strip east of the FIFO
+     - 165.02 to 190.08
+     - 51.84 to 79.84
+     - 25.06 x 28.00
+     - 645.6
+     - 430.5
+     - 66.7%
+   * - east of the FIFO, whole height
+     - 165.02 to 190.08
+     - 0.00 to 129.60
+     - 25.06 x 129.60
+     - 3,182.9
+     - 1,407.9
+     - 44.2%
+
+Neither gap is close to full. The core 0 gap holds 298.0 um2 of compressor
+cells (66% of the cells in it) and 146.5 um2 of window cells (32%). The core 1
+gap holds 305.5 um2 (64%) and 162.4 um2 (34%). Most of the compressor cells in
+a gap belong to that core's value cache, of which 54% lies in the gap. The strip east of the FIFO is the fullest window. It
+holds the skid and the ATB output register, and 52% of its cells are the
+packer's.
 
 Pins
 ----
 
-West and east pins are on M4, south pins on M5. The north edge has no pins,
-and no pin stands under a window row. Pins keep 3 um from the corners.
+West and east pins are on M4 and south pins on M5. The north edge has no
+pins, and no pin stands under a window row. Pins keep 3 um from the corners and
+at least two tracks from each other. ``VDD`` and ``VSS`` are the M9 straps of
+the grid.
 
-.. list-table::
+.. list-table:: Pins as built (die coordinates)
    :header-rows: 1
 
    * - edge
-     - span
+     - layer
      - pins
      - count
+     - allowed span, um
+     - built span, um
    * - west
-     - north half
+     - M4
      - ``acc0_*``, ``acc1_*``
      - 268
+     - 67.96 to 130.92
+     - 68.028 to 128.796
    * - west
-     - south half
+     - M4
      - ``acc2_*``, ``acc3_*``
      - 268
+     - 3.00 to 65.96
+     - 5.436 to 65.916
    * - east
-     - whole edge
+     - M4
      - ``atb_*``
      - 144
+     - 3.00 to 130.92
+     - 50.268 to 71.196
    * - south
-     - from the west corner to 4 um short of core 1's window row
-     - ``reg_*``
-     - 85
+     - M5
+     - ``reg_*``, ``scan_in[0]``, ``scan_out[0]``
+     - 87
+     - 3.00 to 36.18
+     - 3.036 to 36.156
    * - south
-     - 0.6 to 0.95 of the die width
-     - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``,
-       ``scan_out``
-     - 20
+     - M5
+     - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, scan chains 1 to 7
+     - 18
+     - 116.64 to 184.68
+     - 116.700 to 184.572
 
-On the west edge that is about one pin every 0.2 um, four M4 tracks.
+The west spans are the halves of the edge, 1 um clear of the middle. The
+register pins end 4 um short of core 1's window row, and the clock, reset and
+test pins take 0.6 to 0.95 of the die width. Scan chain 0 holds the ``reg_clk``
+flip-flops, so its pins stand with the register port. On the west edge each
+half holds 268 pins in about 61 um, one every 0.23 um on average, and the
+closest pins on every edge are 0.096 um (two M4 or M5 tracks) apart. The ATB
+pins may use the whole east edge, but the pin placer gathered them into 21 um
+level with the FIFO macros (die y 54.00 to 82.00).
 
-Placement regions
------------------
+Where each unit landed
+----------------------
 
 The placer is given no fences. Its wire-length and timing drive put the units
-where the pins and macros pull them, which at the estimate should be:
+where the pins and macros pull them. The expected regions below follow the
+specification's floorplan section at the built outline. A cell counts with its
+RTL unit by its hierarchical name. Cells that the flow adds or restructures
+(hold and repair buffers, remapped logic) carry no hierarchy and count with the
+unit that most of their neighbours belong to. The clock tree (304.9 um2) and
+the port buffers (48.3 um2) are left out of the units.
 
-.. list-table::
+.. list-table:: Expected regions, core coordinates
    :header-rows: 1
 
    * - unit
      - expected region
-   * - ingress and filter
-     - x 0 to 36, core 0 ports north, core 1 ports south
+     - x
+     - y
+   * - ingress, ports 0 and 1 (core 0)
+     - west of the rows, north half
+     - 0 to 38.04
+     - 64.80 to 129.60
+   * - ingress, ports 2 and 3 (core 1)
+     - west of the rows, south half
+     - 0 to 38.04
+     - 0 to 64.80
    * - registers and register port
-     - south-west corner, beside the ``reg_*`` pins
-   * - slot state, C4 registers and head of each core
-     - that core's gap, with the bank buffer, late register and
-       classification just inside the middle band
+     - south-west corner beside the ``reg_*`` pins
+     - 0 to 38.04
+     - 0 to 33.60
+   * - window of core 0 with its slot state
+     - the gap and the middle band below the row
+     - 38.04 to 99.50
+     - 64.80 to 129.60
+   * - window of core 1 with its slot state
+     - the gap and the middle band above the row
+     - 38.04 to 99.50
+     - 0 to 64.80
+   * - slot state alone
+     - that core's gap
+     - 54.76 to 82.78
+     - as the gap
    * - compressor
-     - middle band between the window rows, lanes 0 and 1 north, 2 and 3
-       south
-   * - packer and 40-word packet buffer
-     - east of the window rows, up to the FIFO macros
-   * - FIFO control, skid, byte counts, ATB output
-     - east of the FIFO macros, beside the ATB pins
+     - middle band under the rows, lanes 0 and 1 in its north half, 2 and 3
+       in its south half
+     - 38.04 to 99.50
+     - 33.60 to 96.00
+   * - packer and packet buffer
+     - east of the rows, up to the FIFO
+     - 99.50 to 148.30
+     - 0 to 129.60
+   * - trace FIFO control and ATB output
+     - the FIFO column and east of it
+     - 148.30 to 190.08
+     - 0 to 129.60
 
-One core's window logic is about 1,100 um2 in synthesis (1,229 flip-flops at
-their scan size and about 6,300 other cells), against 941 um2 in its gap (28 x
-33.6 um). At the starting utilization about half of it fits in the gap, and
-the rest lies in the middle band beside it, which is why the classification
-and the buffers are expected there. The packer with its packet buffer is the
-largest unit, about 4,700 um2 with 5,892 flip-flops.
+.. list-table:: Units as placed and routed
+   :header-rows: 1
 
-The first placement's run record shows where they landed, with the
-utilization of the gaps.
+   * - unit
+     - cell area, um2 (own + flow)
+     - centroid
+     - central 90% of cells
+     - area in expected region
+   * - ingress, ports 0 and 1
+     - 426.5 + 119.2
+     - 23.9, 83.0
+     - x 1.9 to 50.8, y 58.7 to 123.5
+     - 58.3%
+   * - ingress, ports 2 and 3
+     - 440.0 + 98.6
+     - 24.0, 48.6
+     - x 2.4 to 50.4, y 7.2 to 78.7
+     - 58.2%
+   * - registers and register port
+     - 524.0 + 29.2
+     - 36.9, 56.6
+     - x 12.4 to 62.0, y 3.9 to 81.1
+     - 9.2%
+   * - register port alone
+     - 76.2
+     - 29.5, 23.8
+     - x 11.9 to 60.2, y 1.2 to 49.3
+     - 61.1%
+   * - window, core 0
+     - 1,085.6 + 106.4
+     - 35.6, 99.7
+     - x 6.4 to 76.4, y 84.1 to 120.6
+     - 35.0%
+   * - slot state, core 0
+     - 418.1
+     - 17.4, 103.9
+     - x 4.8 to 28.1, y 89.0 to 119.8
+     - 0.0%
+   * - window, core 1
+     - 1,091.4 + 113.5
+     - 35.1, 30.2
+     - x 5.1 to 74.9, y 9.3 to 46.6
+     - 36.1%
+   * - slot state, core 1
+     - 437.1
+     - 17.0, 29.5
+     - x 2.7 to 30.9, y 15.5 to 42.5
+     - 0.0%
+   * - compressor
+     - 1,522.0 + 90.9
+     - 82.9, 65.2
+     - x 64.5 to 103.1, y 10.9 to 120.3
+     - 47.0%
+   * - compressor lanes 0 and 1
+     - 233.4
+     - 100.3, 84.2
+     - x 90.1 to 107.1, y 73.6 to 99.0
+     - 43.7%
+   * - compressor lanes 2 and 3
+     - 228.8
+     - 97.4, 46.1
+     - x 87.1 to 105.0, y 29.0 to 57.1
+     - 60.8%
+   * - value cache, core 0
+     - 512.1
+     - 75.8, 101.3
+     - x 64.0 to 88.1, y 79.3 to 124.3
+     - 54.2% in the core 0 gap
+   * - value cache, core 1
+     - 512.2
+     - 75.6, 29.3
+     - x 63.2 to 86.1, y 5.8 to 51.4
+     - 54.6% in the core 1 gap
+   * - packer and packet buffer
+     - 4,521.7 + 541.2
+     - 141.2, 63.6
+     - x 107.2 to 176.7, y 11.2 to 117.3
+     - 62.9%
+   * - trace FIFO control and ATB output
+     - 402.7 + 34.4
+     - 177.6, 78.6
+     - x 145.8 to 188.0, y 47.7 to 114.3
+     - 94.2%
+   * - skid and ATB output register alone
+     - 150.4
+     - 182.3, 56.7
+     - x 174.8 to 189.0, y 44.4 to 69.5
+     - 97.8% east of the FIFO
+
+The credit pool and release timer (34.8 um2) sit at 67.3, 66.4 in the middle
+of the band, and the top-level logic with the core reset synchronizer takes
+38.0 um2. 33 hold buffers (2.4 um2) that connect only to input port buffers
+and to nets of more than 64 cells count with no unit.
+
+Where the units spread beyond their regions:
+
+- The slot state of each core is not in its gap. It lies west of the window
+  row, beside its core's ingress, and makes up about half of the 760 um2 of
+  window cells there. About a third of each window's area lies inside its
+  expected region.
+- The gaps hold the compressor's value caches instead. Each cache lies in the
+  east part of its gap (centroid x 75.8, against a gap from 54.76 to 82.78),
+  with 54% of its area inside, and reaches about 17 um into the middle band.
+- The compressor lanes sit at the east end of the window rows (x 87 to 107),
+  across the row's east edge, rather than along the band. Lanes 0 and 1 are
+  north of lanes 2 and 3, as planned.
+- The register map, whose eight filter ranges go to all four ports, spreads
+  along the west side between the two ingress halves (centroid 36.9, 56.6).
+  The register port itself stays in the south-west corner.
+- The packer reaches past the FIFO to x 176.7. It is 67% of the cell area east
+  of the FIFO and 52% of the strip beside it.
+- Each ingress half reaches about 13 um east of the rows' west edge (to
+  x 50.8) in the middle band, and the core 1 half reaches 14 um north of the
+  middle of the core.
 
 Routing
 -------
 
-Signals use M1 to M7. Over a window row only M6 crosses west to east (525
-tracks over 33.6 um). The outer macro of each bank reaches the gap over the
-inner macro on M6. Its 64 mask pins are tied high beside it, so about 150
-signals cross, or 28% of those tracks. The gap exchanges its other buses with
-the middle band through its open side on M3, M5 and M7 (about 1,800 tracks
-across 28 um).
+The router is set to M2 to M7 for signals and M4 to M7 for clock nets. No
+signal wire runs on M1, which carries the cell pins and the rails, and M8 and
+M9 carry power only.
+
+.. list-table:: Signal wires by layer, routed
+   :header-rows: 1
+
+   * - layer
+     - length, um
+     - nets
+   * - M2
+     - 93,486.6
+     - 76,898
+   * - M3
+     - 146,468.4
+     - 74,452
+   * - M4
+     - 125,711.7
+     - 30,174
+   * - M5
+     - 82,162.9
+     - 13,110
+   * - M6
+     - 88,625.4
+     - 7,062
+   * - M7
+     - 42,276.4
+     - 3,459
+
+The macros block M1 to M4, and no signal wire crosses a macro on those layers
+beyond its pin band. M5 and M7 run north to south, so over a window row only
+M6 crosses west to east. The M6 track count over a row (33.6 um at 0.064 um) is
+525, and the power straps on M6 take part of it.
+
+.. list-table:: Nets over the window rows, routed
+   :header-rows: 1
+
+   * - window row
+     - M5 nets
+     - M6 nets
+     - M7 nets
+     - M6 tracks used
+     - M6 nets over both banks
+   * - core 0
+     - 82
+     - 412
+     - 79
+     - 331 of 525
+     - 14
+   * - core 1
+     - 182
+     - 526
+     - 116
+     - 406 of 525
+     - 18
+
+Over a single window macro M6 carries 149 to 275 nets. The even bank of core 1
+is the busiest, with 309 of 525 tracks in use over its outer macro. Over the
+FIFO macros M6 carries 263 and 237 nets on 302 and 273 of 438 tracks. Only 14
+and 18 nets pass over both banks of a row, so few signals cross a whole row
+from west to east.
+
+Each gap exchanges its buses with the middle band through its open side. At
+the gap's edge with the middle band (y 96.00 for core 0, y 33.60 for core 1),
+188 and 167 nets cross on M3, 153 and 151 on M5, and 68 and 75 on M7.
