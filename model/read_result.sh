@@ -1,7 +1,7 @@
 #!/bin/sh
 name=$1
 log=$2
-states=$(sed -n 's/^[[:space:]]*\([0-9]*\) states, \([0-9]*\) rules fired in \([0-9]*\)s\./\1 states, \3 s/p' "$log")
+states=$(sed -n 's/^[[:space:]]*\([0-9]*\) states, \([0-9]*\) rules fired in \([0-9]*\)s\./\1 states, \2 rules fired, \3 s/p' "$log")
 if grep -q '^[[:space:]]*No error found\.' "$log" && grep -q '^exit 0$' "$log" && [ -n "$states" ]; then
   echo "$name: pass, $states"
   exit 0

@@ -17,8 +17,9 @@ const
   FLUSHES: 2;        -- flush requests in one run
   FOLLOW: true;      -- follow one record for the bounded-wait check
   QUARTER: 2;        -- cycles per quarter tick, so TIMEOUT is 8 cycles
-  TIMEOUT: 8;
+  TIMEOUT: 8;        -- 0 turns release off, and then FOLLOW must be false
   WAIT_LIMIT: 12;    -- TIMEOUT plus WINDOW / 2 cycles to walk the window, plus 2
+  OVERRUN_LIMIT: 4;  -- WINDOW held records at one a cycle
   FLUSH_LIMIT: 16;
   RESETS: 1;
   REQUESTS: 3;       -- register requests in one run
@@ -32,12 +33,12 @@ const
                                -- handshake, which leaves reset on clk
   FORWARD_UNTIL_ACK: true;     -- the port stops forwarding a request once its
                                -- acknowledge is seen
-  CLEAR_AT_RESYNC: true;
+  CLEAR_AT_RESYNC: true;       -- resynchronization empties every slot
   CLEAR_PASSED_CHECKPOINTS: true;  -- a checkpoint is dropped once the head passes it
-  DROP_WHILE_OVERRUN: true;
+  DROP_WHILE_OVERRUN: true;    -- an overrun window takes no access until it
+                               -- resynchronizes
   SHARE_CYCLE: true;           -- a sync, late or overflow record leaves one
-                               -- lane and its credit to the window    -- an overrun window takes no access until it
-                               -- resynchronizes       -- resynchronization empties every slot
+                               -- lane and its credit to the window
 
 type
   seq_t: 0..SEQS-1;
@@ -80,6 +81,7 @@ var
   full_key_next: boolean;
   drops_pending: boolean;
   last_seen: entry_r;      -- key to resynchronize past, kept only while overrun
+  overrun_age: age_t;      -- full-credit cycles since the window overran
   checkpoints: array [0..3] of entry_r;
   phase: 0..QUARTER-1;
   sync_pending: boolean;
@@ -267,6 +269,7 @@ begin
   head_valid := false;
   undefine head_seq;
   overrun := false;
+  overrun_age := 0;
   full_key_next := false;
   last_seen.valid := false;
   undefine last_seen.seq;
@@ -485,9 +488,17 @@ ruleset allowance: 0..2 do
   var stop: boolean;
   var i: slot_t;
   var target: entry_r;
+  var overrun_passing: boolean;
+  var resync_possible: boolean;
   begin
     credit := allowance;
     busy := true;
+
+    -- Both are taken from the slots as they stand at the start of the cycle,
+    -- so the emission of the last held record still lets the second slot be
+    -- passed, and a resynchronization starts only from the first slot.
+    overrun_passing := overrun & window_holds();
+    resync_possible := overrun & !window_holds();
 
     if !head_valid then
       busy := false;
@@ -520,7 +531,7 @@ ruleset allowance: 0..2 do
         i := slot_of(head_seq);
         target.valid := false;
         undefine target.seq;
-        if not_passed(checkpoints[3]) then
+        if TIMEOUT != 0 & not_passed(checkpoints[3]) then
           target := checkpoints[3];
         elsif flush = FLUSH_ACTIVE & not_passed(flush_target) then
           target := flush_target;
@@ -549,7 +560,11 @@ ruleset allowance: 0..2 do
             pass_empty(target.seq);
             head_seq := next(head_seq);
             full_key_next := true;
-          elsif overrun & !window_holds() then
+          elsif overrun_passing then
+            -- no access is taken until the resynchronization, so the gap stays empty
+            head_seq := next(head_seq);
+            full_key_next := true;
+          elsif resync_possible & step = 0 then
             assert last_seen.valid "resynchronization without a key seen";
             head_seq := next(last_seen.seq);
             if CLEAR_AT_RESYNC then
@@ -562,6 +577,8 @@ ruleset allowance: 0..2 do
             overrun := false;
             last_seen.valid := false;
             undefine last_seen.seq;
+            flush_target.valid := false;
+            undefine flush_target.seq;
             full_key_next := true;
             stop := true;
           else
@@ -580,14 +597,24 @@ ruleset allowance: 0..2 do
         endif;
       endfor;
     endif;
-    if phase = QUARTER - 1 then
-      phase := 0;
-      checkpoints[3] := checkpoints[2];
-      checkpoints[2] := checkpoints[1];
-      checkpoints[1] := checkpoints[0];
-      checkpoints[0] := newest_written();
-    else
-      phase := phase + 1;
+    if TIMEOUT != 0 then
+      if phase = QUARTER - 1 then
+        phase := 0;
+        checkpoints[3] := checkpoints[2];
+        checkpoints[2] := checkpoints[1];
+        checkpoints[1] := checkpoints[0];
+        checkpoints[0] := newest_written();
+      else
+        phase := phase + 1;
+      endif;
+    endif;
+
+    -- overrun ends within a bound
+    if !overrun then
+      overrun_age := 0;
+    elsif allowance = 2 then
+      overrun_age := overrun_age + 1;
+      assert overrun_age <= OVERRUN_LIMIT "overrun: window not resynchronized in time with full credit";
     endif;
 
     -- flush start and completion
