@@ -34,7 +34,7 @@
     "top": "binnacle_dtu_tb",
     "files": ["tb/dtu_tb_pkg.sv", "tb/binnacle_dtu_tb.sv"],
     "inc": [],
-    "data": [],
+    "data": ["tests/cases/steady_drops.txt", "tests/cases/resync_straggler.txt"],
     "seconds": 10,
     "timescale": "1ns/1ps",
     "plusargs": [

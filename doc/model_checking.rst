@@ -70,6 +70,10 @@ Properties
 - Flush: ``atb_afready`` is never given while a record accepted before the
   request is held, and a flush started must finish within 16 full-credit
   cycles.
+- Overrun: an overrun window must resynchronize within 4 full-credit cycles.
+  At least one window record leaves in each such cycle and the window holds 4
+  at most. The cycle of the resynchronization clears overrun before it would
+  be counted.
 - Register port: a transfer is carried out only for a raised request and only
   once between resets of ``clk``, and an acknowledge seen by the requester
   belongs to a request that was carried out.
@@ -82,7 +86,7 @@ Runs
 
 ``make model`` builds each run with ``--threads 4`` and compiles the verifier
 with ``-O2 -mcx16``. A run passes only when the whole state space was explored
-with no error within five minutes. The message model runs in four
+with no error within five minutes. The message model runs in seven
 configurations, because no single one fits in five minutes.
 
 .. list-table::
@@ -92,43 +96,117 @@ configurations, because no single one fits in five minutes.
      - core freedom
      - other parts
      - states
+     - rules fired
      - time
      - result
    * - ``messages_lap``
      - in order, up to 17 keys ahead of the head
      - enable once
-     - 8,436,880
-     - 118 s
+     - 9,532,400
+     - 50,797,076
+     - 96 s
      - pass
    * - ``messages_reorder``
      - 2 in flight, 3 keys of reordering, 1 key never sent, 3 ahead
      - enable once, bounded wait
      - 4,715,760
-     - 55 s
+     - 23,821,944
+     - 37 s
      - pass
    * - ``messages_flush``
      - 1 in flight, 2 keys of reordering, 1 key never sent, 3 ahead
      - one flush
      - 7,035,960
-     - 87 s
+     - 39,721,708
+     - 59 s
      - pass
    * - ``messages_port``
      - 1 in flight, 1 ahead
      - three register requests, one reset of each domain, one flush
      - 4,438,904
-     - 48 s
+     - 28,222,544
+     - 35 s
+     - pass
+   * - ``messages_overrun``
+     - 1 in flight, 2 keys of reordering, 1 key never sent, 6 ahead
+     - enable once
+     - 11,663,680
+     - 64,209,320
+     - 117 s
+     - pass
+   * - ``messages_no_release``
+     - 1 in flight, 2 keys of reordering, 2 keys never sent, 17 ahead
+     - ``TIMEOUT`` = 0, enable once
+     - 9,501,180
+     - 53,817,520
+     - 80 s
+     - pass
+   * - ``messages_no_release_flush``
+     - 1 in flight, 2 keys of reordering, 1 key never sent, 5 ahead
+     - ``TIMEOUT`` = 0, one flush
+     - 16,412,360
+     - 102,112,332
+     - 135 s
      - pass
    * - ``pipeline``
      - 2 in flight, 2 keys of reordering, 1 key never sent, 3 ahead
      - bounded wait
      - 2,234,025
-     - 87 s
+     - 16,856,564
+     - 61 s
      - pass
 
 Times are the verifier's own, with four threads. The whole ``make model`` took
-7 minutes 20 seconds. Larger configurations (the
-reorder run with 4 keys of run-ahead, the flush run with resets, the pipeline
-model with 4 or more) ran past five minutes and were cut down to these.
+11 minutes 5 seconds. Larger configurations (the reorder run with 4 keys of
+run-ahead, the flush run with resets, the pipeline model with 4 or more, the
+overrun run with 17 keys of run-ahead, and the ``TIMEOUT`` = 0 run with 2 in
+flight and 3 keys of reordering) ran past five minutes and were cut down to
+these.
+
+Overrun and release off
+-----------------------
+
+An overrun window that still holds records passes empty slots as lost on its
+way to them, as the design does. No access is taken until the
+resynchronization, so a passed slot cannot be written afterwards. With
+``TIMEOUT`` = 0 no quarter tick comes and no release target is used, so only
+this pass or a flush takes the head over a missing key. The ``overrun`` run
+has release on, and the two ``no_release`` runs have ``TIMEOUT`` = 0.
+
+The lap run sends keys one at a time and in order, so it never holds a record
+behind an empty slot. Only the overrun and ``no_release`` runs have a key that
+is never sent while the core is far enough ahead to overrun, and only they
+reach the pass. The overrun bound was seen to fail on copies of the model with
+the pass changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - run
+     - result
+   * - no pass while overrun (the earlier model)
+     - ``messages_no_release``
+     - overrun bound fails after 164,641 states (1 s). The head waits at the
+       missing key for good, because nothing releases it.
+   * - no pass while overrun
+     - ``messages_overrun``
+     - overrun bound fails after 362,079 states (2 s). Release passes the
+       missing key, but later than the bound.
+   * - no pass while overrun
+     - ``messages_lap``
+     - passes (9,529,120 states, 90 s)
+   * - pass only while nothing is held
+     - ``messages_no_release``
+     - "head never passes a key the core has not issued" fails after 74,740
+       states (1 s)
+   * - bound of 3 cycles
+     - ``messages_no_release``
+     - overrun bound fails after 1,755,148 states (10 s), so 4 is the least
+       bound that holds
+
+In the first trace the head stands at key 5 with record 7 held, keys 5 and 6
+are never sent, and key 9 overruns the window.
 
 Findings
 --------
@@ -234,14 +312,24 @@ Reference model
 ``python3 model/dtu_model.py --self-test`` encodes 20,000 random records and
 packets for caches of 4, 8 and 12 entries, with two-lane cycles checked against
 the lane rule, and decodes the stream back. It also checks six packets worked by
-hand from the packet format, two streams that the decoder must reject, and six
-directed window cases. The window model keeps slots by key rather than by slot
-number, so it cannot show a stale slot state. It printed ``17 passed, 0
-failed``, and it failed as expected with a cache that lets lane 1 match the
-entry lane 0 replaces and with a window that accepts keys while overrun.
+hand from the packet format, two streams that the decoder must reject, eleven
+directed window cases, and that the committed bench cases are what the model
+writes. The window model keeps slots by slot number, takes the head and the
+overrun flag as registers, holds an overflow record back while its window is
+overrun, and gives a late or overflow record its cycle alone, after which a
+held record at the head goes first. It has no credit pool, flush or restart,
+and its release timer does not tick in the design's phase. It printed ``24
+passed, 0 failed``, and it failed as expected with a cache that lets lane 1
+match the entry lane 0 replaces, with a window that accepts keys while
+overrun, with the special record sharing its cycle with the window, and with
+an overflow record that ignores the overrun.
 
 ``tests/cases/packets.txt`` holds 44 golden packets for the bench, written by
-``python3 model/dtu_model.py --golden tests/cases/packets.txt``.
+``python3 model/dtu_model.py --golden tests/cases/packets.txt``. The window
+cases ``steady_drops`` and ``resync_straggler`` give the bench their accesses
+and each core's packets in stream order, written by ``python3
+model/dtu_model.py --case NAME tests/cases/NAME.txt``. The bench drives the
+accesses and compares every decoded packet with the model's.
 
 Decisions
 ---------
@@ -276,6 +364,12 @@ reading, and the specification should state it.
   head. Both failed the lap run, because a core more than 512 keys ahead
   looks late, and no rule based on keys alone can see it. The last access is
   always within the core's reordering distance of its newest key.
+- An overrun window decides to pass empty slots, and to resynchronize, from
+  the slots as they stand at the start of the cycle, as the RTL does with
+  ``backlog`` and the slot at the head. So when the first slot of a cycle
+  emits the last held record, an empty second slot is still passed as lost,
+  and a resynchronization starts only from the first slot of a cycle. The
+  resynchronization also drops the flush target.
 - The cores never leave 256 or more consecutive keys unsent. Without this, the
   head can wait at an empty slot with nothing held while the core laps it.
 - With ``TIMEOUT`` of 8 the models need a bound of ``TIMEOUT`` + 4 cycles. At
@@ -292,11 +386,25 @@ What the models leave out
 - The compressor, packer, FIFO and ATB. A record is done when C3 issues it.
   Flush completion does not wait for ATB.
 - ``atb_syncreq``. Synchronization records come only from an ``ENABLE`` rise.
-- ``TIMEOUT`` of 0 and changes of ``TIMEOUT`` while running.
+- Changes of ``TIMEOUT`` while running, and ``TIMEOUT`` from 1 to 3. A run
+  has ``TIMEOUT`` of 8 or 0.
+- The bank buffer in the message model. A second same-bank record is dropped
+  at once or not at all, so the rule that a buffered record holds the pass of
+  its slot and the resynchronization is not checked there.
+- A dropped access at C2 with the key of an empty slot at the head holds a
+  forced pass for one cycle in the design. The model passes the slot at once,
+  which changes only when the pass happens.
+- In the message model a synchronization, late or overflow record leaves the
+  window one lane and one credit (``SHARE_CYCLE``), as in the reference model.
+  The design gives that cycle to the special record alone, lets a held record
+  go first in the next cycle, and holds the overflow record back while the
+  window is overrun. The overrun bound of 4 cycles therefore belongs to the
+  model.
 - In the pipeline model, the core stays within the window, so overrun and
   resynchronization are checked only in the message model. ``ENABLE``,
   flush and resets are not in the pipeline model.
 - No run has both deep reordering and the register port, and no run has the
-  followed record together with a flush. The starvation by overflow records
+  followed record together with a flush or an overrun. No run has an overrun
+  together with a flush while release is on. The starvation by overflow records
   needs a core that keeps sending while dropped, which the bounded run-ahead
   of the message model does not allow. It was found by the reference model.

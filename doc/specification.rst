@@ -552,6 +552,18 @@ trickles (``empty_window_latency_cycles`` in the table at the end of "Sizes and
 margins"). A stage added anywhere from C0 to C11 adds one cycle to every
 figure here.
 
+A record that waits for release leaves the window within ``TIMEOUT`` cycles of
+its write, credit permitting, and then waits behind the records released with
+it while ATB drains them. With ``atb_ready`` high it therefore reaches ATB
+within ``TIMEOUT + PIPELINE_CYCLES + ceil(B / BEAT_BYTES)`` cycles of its valid
+cycle. ``PIPELINE_CYCLES`` is the 13 cycles of the table above,
+``BEAT_BYTES`` the 16 bytes of a beat, and ``B`` the bytes of the records
+released together with it. These are the records of both cores written in one
+quarter of ``TIMEOUT``, and the late records that leave between them. The
+testbench's out-of-order run takes ``B`` from its traffic at the longest
+packets (864 bytes at ``TIMEOUT`` 128, a bound of 195 cycles) and measures 189
+(``out_of_order_max_wait_cycles``).
+
 Sizes and margins
 -----------------
 
@@ -1180,22 +1192,32 @@ its commit, the report, review finding or failing test that calls for it.
 Known weaknesses
 ----------------
 
-- A late or overflow record yields to a held record at the head in the next
-  cycle, so steady drops or late accesses share the issue with the window
-  instead of starving it. The testbench has no run with a drop in every cycle
-  for hundreds of cycles, and the reference model resolves the same case
-  differently (the special record takes lane 0 and a window record lane 1),
-  so this rule rests on reasoning alone.
 - Resynchronization always jumps to the key after the newest one seen. If the
   last access before the jump is a straggler older than the head, the head
-  moves back. No testbench run covers this.
+  moves back. The keys that the core sends on are then too far ahead of the new
+  head, so the window overruns once more and two more accesses drop before the
+  next jump. Where they are 512 or more keys ahead of it they look late instead,
+  and about every second one drops until the keys come round to the window. The
+  directed run's model case ``resync_straggler`` shows both.
+- A late access in every cycle while records are held refills the late
+  register in each turn of the window, so late and window records alternate
+  and the overflow record of the late register's drops waits until the late
+  accesses stop. The model case ``steady_drops`` ends 400 such cycles with one
+  overflow record of 200. The count saturates at 65,535.
 - A buffered record whose key the head has passed is sent as a late record,
   although it can only repeat a key whose slot was taken. Dropping and
   counting it would describe the stream better.
-- The message model does not pass empty slots as lost while the window is
-  overrun with records held, and has no case of ``TIMEOUT = 0`` with a gap.
-  The testbench covers both (``+test=overrun``).
-- The reference model issues an overflow record in the cycle after each drop,
-  also while the window is overrun, where the design holds it back until the
-  overrun ends. The model's overrun case therefore compares only the sum of
-  the overflow counts, and the bench checks the single overflow record.
+- The message model lets a window record go beside a late or overflow record
+  in the second lane of the same cycle (``SHARE_CYCLE``), where the design
+  gives the held record the next cycle. Both keep steady drops from starving
+  the window, but the message model does not check the design's order. The
+  reference model and the model case ``steady_drops`` do.
+- The reference model has no credit pool, flush or restart, and its release
+  timer does not tick in the design's phase. Its bench cases therefore run with
+  ``TIMEOUT = 0`` and with traffic light enough that credit never holds the
+  head back, and release and flush rest on the testbench's own checks.
+- The wait bound of a released record (see "Latency") counts the bytes of one
+  release. Where ATB cannot drain a release within a quarter of ``TIMEOUT`` the
+  rest adds to the next one. The out-of-order run writes up to about 670 bytes
+  of records in a quarter against 512 bytes of drain, and its bound holds
+  because it takes every packet at its longest.
