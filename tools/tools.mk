@@ -28,6 +28,10 @@ SIM_VERSION := $(shell $(SIM) --version 2>/dev/null)
 # The project's own simulations fill in @FILES@ (a file list) and @TOP@ (the bench module).
 SIM_RUN := $(SIM) sim --threads $(SIM_THREADS) --seed 1 -nospecify -f @FILES@ --top @TOP@
 
+# A two-state build of a bench into @DIR@, as a program named @PROGRAM@ that takes plusargs.
+SIM_BUILD := $(SIM) verilate --binary --timing -j $(SIM_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint \
+    -Wno-style --Mdir @DIR@ -o @PROGRAM@ -f @FILES@ --top-module @TOP@
+
 # EQUIVALENCE
 EQUIV := eqcheck
 EQUIV_THREADS ?= 4
