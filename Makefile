@@ -36,7 +36,7 @@ EQUIV_DIR := build/equivalence
 VALUE_CACHE_ENTRIES ?=
 
 # The project's own checks, run after the sign-off command by 'make signoff'.
-OWN_CHECKS := four-state scan-shift idle-power clock-report vt-mix floorplan
+OWN_CHECKS := four-state gate-checks scan-shift idle-power clock-report vt-mix floorplan
 
 include tools/tools.mk
 include scripts/checks.mk

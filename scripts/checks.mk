@@ -5,10 +5,13 @@ LAYOUT_DIR ?= build/layout
 CHECK_THREADS := 4
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))' 2>/dev/null)
 
-.PHONY: four-state scan-shift idle-power clock-report
+.PHONY: four-state gate-checks scan-shift idle-power clock-report
 
 four-state:
 	SIM_RUN='$(SIM_RUN)' scripts/four_state.sh $(RTL_FILES)
+
+gate-checks:
+	SIM_BUILD='$(SIM_BUILD)' scripts/gate_checks.sh
 
 scan-shift:
 	SIM_RUN='$(SIM_RUN)' python3 -B scripts/scan_shift.py --netlist $(LAYOUT_DIR)/$(TOP).v \

@@ -42,6 +42,25 @@ build = '''sed -i -E "s/[.]atb_afready( *)[(]atb_afready[)]/.atb_afready\1()/" r
 command = "make four-state"
 says = "unknown control outputs"
 
+# The gate checks see three mutants of the clock gating that no port shows.
+[[fault]]
+name = "gate_read_test_enable_inverted"
+build = '''sed -i "/u_read_gate/,/);/s/[.]test_enable (scan_en)/.test_enable (!scan_en)/" rtl/ram_128x64.sv'''
+command = "make gate-checks"
+says = "read clock pulsed after a cycle with ren_in low"
+
+[[fault]]
+name = "gate_macro_write_enable_stuck"
+build = '''sed -i "s/[.]wen_in    (write_enable)/.wen_in    (1'b1)/" rtl/ram_128x64.sv'''
+command = "make gate-checks"
+says = "wen_in high in a cycle without a write clock pulse"
+
+[[fault]]
+name = "gate_slot_pass_enable_stuck"
+build = '''sed -i "s/state_here != EMPTY || state_ahead != EMPTY || force_here/state_here != EMPTY || 1'b1 || force_here/" rtl/dtu_window.sv'''
+command = "make gate-checks"
+says = "clock gate opened while the unit was idle"
+
 [[fault]]
 name = "scan_chain_cut"
 build = '''sed -i "0,/[.]SI([^)]*)/s//.SI(1'b0)/" build/layout/binnacle_dtu.v'''

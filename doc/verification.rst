@@ -1,0 +1,200 @@
+Binnacle-DTU verification
+=========================
+
+We verify the block with a self-checking testbench (``tb/binnacle_dtu_tb.sv``
+with ``tb/dtu_tb_pkg.sv``) that drives the top-level ports and judges
+everything that leaves on ATB and on the register port. The sign-off
+command builds it in Verilator and runs it once for each entry of
+``plusargs`` in ``design.json``. A run passes when its last line is
+``BENCH PASS`` and it printed no ``BENCH FAIL`` and no error.
+
+Every run resets both domains, programs the ranges and enables tracing before
+its traffic, and a watchdog ends it after 40,000 cycles. The twelve runs take
+about 4 s of simulation together against the 40 s that sign-off allows, and
+about 13 s with the gate checks below, build included.
+
+Bench runs
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it checks
+   * - ``workload``
+     - A 400-cycle burst of in-order accesses, four a cycle, with 6-byte
+       records. It prints the burst's overflow records and drain rate, which
+       sign-off holds to the goals of 0 and 16 bytes a cycle, and fails on a
+       window peak over 248 slots. Then 1,500 cycles of mixed traffic with
+       random ``atb_ready``, and 2,000 idle cycles with no ATB beat and
+       ``STATUS.idle`` set. Its activity gives the power figures.
+   * - ``latency``
+     - Lone accesses and trickles at spacings of 1 to 8 cycles into an empty
+       window. It prints the worst latency, which sign-off holds to the goal
+       of 14 cycles.
+   * - ``out_of_order``
+     - Reversed pairs, a missing key that arrives late, a late key every eighth
+       key (no record waits longer than the timeout), ``TIMEOUT`` 4 to 7, and
+       ``TIMEOUT`` 0 and 3, with which the head waits at a gap. Then the
+       reference model's ``steady_drops`` case, packet by packet.
+   * - ``same_parity``
+     - Same-parity pairs through the bank buffer, the copy loop (exactly the
+       two expected drops in every eight keys, no record waits for release),
+       and one lost slot moved over every slot of both banks.
+   * - ``overrun``
+     - Key wrap, long ATB stalls that overrun the window and resynchronize it,
+       disable and enable in mid-traffic, ``TIMEOUT`` 0 with withheld keys,
+       and overrun across the key wrap.
+   * - ``filter``
+     - Range boundaries, each range disabled in turn, long filtered runs
+       (kind 1 up to a step of 255, full key beyond) and range writes during
+       traffic. Then ``filtered_lap``, in which a traced key comes 1,024 keys
+       after the core's previous record with every key between filtered,
+       on pipe 0 and on pipe 1, and must carry its full key (a step of 0).
+   * - ``backpressure``
+     - Random, single-cycle and alternate ``atb_ready`` drops, a drop and a
+       synchronization request with no credit left, partial words, and long
+       packets drained at 16 bytes a cycle.
+   * - ``flush_sync``
+     - Flushes with an idle window, with a lone access at each offset from the
+       request, during traffic and with ATB stalled, synchronization requests,
+       and the flush and release races.
+   * - ``resets``
+     - A core reset alone in mid-traffic, with a register write and a flush
+       held across it, and a register-port reset alone in mid-request, each
+       followed by an access or a request in the first cycle after it.
+   * - ``directed``
+     - Register map and unaligned addresses, value-cache corner cases (the
+       evicted value in the next lane and the next cycle, pointer wrap,
+       partial strobes), late register full, slot already held, too far
+       ahead, resynchronization after a lap of skip marks, and the reference
+       model's ``resync_straggler`` case.
+   * - ``random``, seeds 1 and 2
+     - Five phases of random traffic each, with random rates, burst depths,
+       filtered and late shares, literal data and ``atb_ready`` patterns, and
+       ``TIMEOUT`` 96 and 128.
+
+Always-on checks
+----------------
+
+These run in every cycle of every run, the gate checks in their own build of
+the same runs:
+
+- The scoreboard holds every access sent. Each record on ATB must match an
+  accepted, traced access in every field. Where a run sends keys in order, the
+  records must also leave in the order sent. When the unit settles, every
+  access must be accounted for by a record or by a drop, and the overflow
+  records and ``DROPS0`` and ``DROPS1`` must agree with the drops.
+- The decoder rebuilds every record from the packet stream with its own copy
+  of each core's history. It rejects a packet that the specification's packet
+  format does not allow, such as a kind 1 step below 2, a missing full key, an
+  address delta longer than needed, a cache index that is not the lowest
+  match, a literal already in the cache, or unstrobed bytes that are not zero.
+- The ATB sink checks that a beat is held until taken, that ``atb_id`` follows
+  ``ATB_ID``, that a partial beat ends at a packet boundary and that no output
+  is unknown. It also checks ``atb_afready`` against the flush rules.
+- The register port checks the handshake and the acknowledge times, and the
+  outputs are checked quiet during each reset.
+- The gate checks below.
+
+Gate checks
+~~~~~~~~~~~
+
+The clock-gating rules of the specification ("Clocking and clock gating") are
+part of the function, because the idle power limit rests on them. The checks
+live in ``tb/dtu_gate_checks.sv`` and are bound to the top, to the ten macros
+and to the clock gate cells. Sign-off does not let its bench reach inside the
+design, so ``make gate-checks`` (``scripts/gate_checks.sh``) builds the same
+bench with the checks bound, runs the twelve runs of ``design.json`` and fails
+unless each ends in ``BENCH PASS``. It is one of the own checks of ``make
+signoff`` for both revisions.
+
+- Macro clock pins: after the first core reset and outside scan, ``rclk`` and
+  ``wclk`` of every macro must pulse at the edge that ends a cycle in which
+  ``ren_in`` or ``wen_in`` is high, and at no other edge. The enables are
+  sampled at the falling edge, where nothing moves.
+- Closed gates in idle: a monitor on the ports starts idle when a read of
+  ``STATUS`` returns ``idle`` set. The read must begin at least 32 cycles after
+  the last port activity, because ``STATUS`` does not see an access still in
+  C0 to C2, and nothing may happen during it. Idle ends with any valid access,
+  ``atb_ready`` low, ``atb_afvalid``, ``atb_syncreq``, a reset or a register
+  write. A gate that opens in idle fails the run, except the gates of the
+  register port and of the read data register within 32 cycles of a register
+  access.
+- A run also fails if fewer than ten macro checkers or no gate checker were
+  bound, or if no macro cycle was checked.
+
+The monitor sees only the ports, so it cannot tell the one idle case in which
+two slot-state gates stay open (a skip or lost mark behind an empty head slot)
+from a fault. None of the twelve runs reads ``STATUS`` in that state. A
+directed run written to reach it (key 100 traced, key 102 filtered, key 101
+never sent), which is not kept, fails the idle check there, as expected.
+
+Four-state bench
+----------------
+
+``tb/four_state_tb.sv`` runs in the four-state simulator (``make four-state``)
+from power-up, with both resets asserted and released apart. From the end of
+reset it checks, at every falling edge of the port's clock, that
+``atb_valid``, ``atb_afready`` and ``reg_ack`` are known, and that
+``atb_bytes``, ``atb_id`` and ``reg_rdata`` are known whenever they are valid.
+Its sequence covers a burst, a synchronization request, a gap with a late
+access, a flush, a core reset alone in mid-burst and a register-port reset
+alone in mid-request.
+
+Model checks
+------------
+
+The window protocol and the C1 to C4 pipeline are model-checked, and each
+counterexample became a bench case. The models, their sizes and what they
+leave out are described in "Model checking of the reorder window".
+
+Mutants
+-------
+
+Sign-off draws 30 mutants over all modules, of which the bench must catch 26,
+and 20 more in control logic, of which it must catch 14. A mutant that a proof
+shows to change no output is replaced by another, and so is one that sign-off
+sets aside by rule. Whether a proof finishes within its time changes the draw,
+so the survivors differ a little from run to run. The figures of each whole
+run are in its record in ``runs/``.
+
+A mutant that changes only a clock gate, or a macro pin that matters only while
+its gated clock pulses, shows nowhere at the ports, so it survives sign-off's
+mutants check. Three were drawn, and the gate checks catch each of them. Each
+stands as a planted fault (``[[fault]]`` in ``signoff/binnacle_dtu.toml``) that
+``make gate-checks`` must fail on, with the message given:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - gate check that fails
+   * - test enable of a window read gate inverted, which opens that read
+       clock in every cycle
+     - ``read clock pulsed after a cycle with ren_in low``
+   * - ``wen_in`` of a window macro stuck at 1
+     - ``wen_in high in a cycle without a write clock pulse``
+   * - ``state_ahead != EMPTY`` stuck at 1 in the early pass enable of the
+       slot state, which clocks the head's slot groups in every cycle
+     - ``clock gate opened while the unit was idle``
+
+The gate checks also catch two gate-enable mutants of the compressor
+(``record[1]`` stuck at 1 in ``any_record``, ``~rst_n`` stuck at 1 in a cache
+entry enable), which sign-off's proof removes as changing no output.
+
+Bit 3 of ``entry_key[entry] - head_key`` stuck at 1 in
+``dtu_window_checkpoints`` cannot reach an output. That difference is only
+compared against 256. Since 256 is a multiple of 2^8, ``distance < 256`` holds
+exactly when bits 9 and 8 are zero, and bits 7 to 0 never change the result.
+The mutant forces only the output bit, not the carry into bit 4, so bits 9 and
+8 are unchanged and so is ``entry_live``. Sign-off sets it aside when its
+analysis finishes, and otherwise it stands as a survivor.
+
+``step == 10'd0`` stuck at 0 in the packet kind of the compressor (a record
+whose key equals its core's previous key modulo 1024 sent as a step of 0)
+survived where it was drawn, because no run sent such a record. The test
+``filtered_lap`` in ``filter`` now sends one on each core, alone and as the
+second access of a cycle, and fails on the mutant. The same mutant in lane 1
+cannot reach the ports, because the window fills a core's second lane only
+with head and head+1, whose step is always 1.

@@ -1,0 +1,62 @@
+#!/bin/bash
+set -uo pipefail
+
+out=build/checks/gate_checks
+top=binnacle_dtu_tb
+kit_cells=${FLOW_HOME:-}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+period_ns=${CLOCK_PERIOD_NS:-0.9259}
+time_limit=120
+
+fail() {
+    echo "gate-checks: $*"
+    echo "FAIL"
+    exit 1
+}
+
+# INPUTS
+[ -n "${SIM_BUILD:-}" ] || fail "SIM_BUILD is not set"
+mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+mapfile -t bench < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))')
+mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+[ ${#rtl[@]} -gt 0 ] && [ ${#bench[@]} -gt 0 ] && [ ${#runs[@]} -gt 0 ] || fail "design.json lists no RTL, bench or runs"
+for file in "${rtl[@]}" "${bench[@]}" models/fakeregfile_128x64.v models/fakeregfile_64x64.v tb/dtu_gate_checks.sv \
+    "$kit_cells"; do
+    [ -f "$file" ] || fail "missing $file"
+done
+
+# BUILD
+# The main bench with the gate checks bound into the macros and clock gate cells. The kit's
+# model stands in for the clock gate cell.
+rm -rf $out
+mkdir -p $out
+printf '%s\n' "${rtl[@]}" models/fakeregfile_128x64.v models/fakeregfile_64x64.v "$kit_cells" "${bench[@]}" \
+    tb/dtu_gate_checks.sv > $out/files.f
+command=${SIM_BUILD//@DIR@/$out/obj}
+command=${command//@PROGRAM@/gate_bench}
+command=${command//@FILES@/$out/files.f}
+command=${command//@TOP@/$top}
+$command > $out/build.log 2>&1 || fail "the bench did not build, see $out/build.log"
+[ -x $out/obj/gate_bench ] || fail "no program in $out/obj, see $out/build.log"
+
+# RUNS
+# A run passes on a last line of BENCH PASS with no BENCH FAIL and no error before it.
+failed=0
+for run in "${runs[@]}"; do
+    name=$(echo "$run" | tr -d '+' | tr ' ' ',')
+    log=$out/$name.log
+    timeout $time_limit $out/obj/gate_bench $run +period_ns=$period_ns > $log 2>&1
+    status=$?
+    last=$(grep -v '^- ' $log | tail -1)
+    if [ $status -ne 0 ] || [ "$last" != "BENCH PASS" ] || grep -qE 'BENCH FAIL|%Error|Assertion failed' $log; then
+        echo "gate-checks: $name failed (exit $status), see $log"
+        grep -m 3 -E 'BENCH FAIL|%Error|Assertion failed|gate_check' $log
+        failed=$((failed + 1))
+    fi
+done
+
+# RESULT
+echo "FIGURE gate_check_runs ${#runs[@]}"
+echo "FIGURE gate_check_failed_runs $failed"
+[ $failed -eq 0 ] || fail "$failed of ${#runs[@]} runs failed"
+echo "gate-checks: ${#runs[@]} runs pass with the gate checks bound"
+echo "PASS"
