@@ -13,6 +13,11 @@ run as a directed test on the frozen RTL, which already handles it, so the
 RTL was not changed. Each test was also run on a copy of the RTL with the
 plan's behaviour put back, and failed there.
 
+Rows R21 to R29 close gaps between the specification, the reference model,
+the bench and the built design that remained after both revisions were signed
+off. None of them showed a fault at the ports, so the RTL was not changed, and
+the weaknesses they found are listed in the specification.
+
 The last column names the test or run that covers each row, and runs that do
 not exist yet are marked planned. The testbench's twelve runs (``workload``,
 ``latency``, ``out_of_order``, ``same_parity``, ``overrun``, ``filter``,
@@ -236,3 +241,91 @@ also runs alone with its own ``+test=`` name.
      - ``+test=overrun_wrap`` in ``overrun`` (keys run past the wrap to key
        320 of the next lap under an ATB stall) and the reference model's
        window case of the same name
+   * - R21
+     - The reference model sends an overflow record in the cycle after each
+       drop also while the window is overrun, where the specification and the
+       RTL hold it back until the overrun ends. The model's overrun case can
+       then compare only the sum of the overflow counts.
+     - medium
+     - the model holds the overflow record while its window is overrun, and
+       takes the head and the overrun flag as registers
+     - the model's ``overrun across the key wrap`` case and ``+test=overrun_wrap``
+       in ``overrun``, both packet by packet
+   * - R22
+     - The reference model sends a late or overflow record that meets a held
+       record at the head on lane 0 with the window record on lane 1. The
+       specification gives the special record its cycle alone and the held
+       record the next one, so steady drops could not be compared record by
+       record.
+     - medium
+     - the model follows the specification's rule
+     - the model cases ``window turns after drops`` and ``late access in every
+       cycle``
+   * - R23
+     - No run sends a drop or a late access in every cycle for hundreds of
+       cycles while records are held at the head, so the rule that the special
+       record and the window take turns rested on reasoning.
+     - medium
+     - none needed. The design takes turns as specified. The overflow record
+       of the late register's drops waits until the late accesses stop, which
+       is listed as a known weakness
+     - ``+test=steady_drops`` in ``out_of_order`` (400 cycles, 684 packets a
+       core compared with the model)
+   * - R24
+     - No run resynchronizes when the newest access before the jump is a
+       straggler older than the head.
+     - medium
+     - none needed. The head moves back as specified, and the core's next keys
+       overrun once more or look late, with two or more extra drops. Listed as
+       a known weakness
+     - ``+test=resync_straggler`` in ``directed`` (five situations, 98 packets
+       a core compared with the model)
+   * - R25
+     - The message model never passes empty slots as lost while an overrun
+       window holds records, and has no configuration with ``TIMEOUT = 0`` and
+       a gap. With the pass removed, the head waits at the gap for good.
+     - medium
+     - the rule and three configurations (``overrun``, ``no_release``,
+       ``no_release_flush``), each within five minutes. The model now also
+       starts a resynchronization only from the first slot of a cycle, as
+       the RTL does
+     - ``make model``, and the new overrun property seen to fail with the pass
+       removed (doc/model_checking.rst)
+   * - R26
+     - Three mutants change only a clock gate or a macro pin that matters only
+       while its gated clock pulses (a read gate's test enable inverted, a
+       macro's ``wen_in`` stuck at 1, the early pass enable of the slot state
+       stuck at 1). No port shows them, so the bench could not see a gate that
+       opens when it should stay closed.
+     - medium
+     - checks bound to the macros and the clock gate cells, from the
+       specification's clock-gating rules, in their own build of the bench
+       (sign-off's bench must not reach inside the design)
+     - ``make gate-checks`` (``tb/dtu_gate_checks.sv``), and one planted fault
+       for each mutant (doc/verification.rst, Mutants)
+   * - R27
+     - A window whose head waits at an empty slot with a skip or lost mark in
+       the next slot clocks the slot-state groups of both slots in every cycle,
+       while ``STATUS.idle`` reads 1, because the early pass enable is formed
+       from the two slot states alone.
+     - low
+     - none. The RTL is frozen, the stream is correct and the idle power of
+       the workload's idle window stays within its limit. The case is stated in
+       the specification's clock-gating rules and listed as a known weakness
+     - a directed run written to reach the state fails the idle check there;
+       it is not kept
+   * - R28
+     - A traced record whose key equals that of the core's previous record
+       modulo 1024 must be sent with its full key. No run sends one, and a
+       mutant that sends it as a step of 0 survived.
+     - low
+     - none needed in the RTL
+     - ``+test=filtered_lap`` in ``filter``
+   * - R29
+     - The bench's out-of-order wait limit was a bare number (raised from 176
+       to 192 cycles when the value cache shrank), with no derivation.
+     - low
+     - the specification states the bound as ``TIMEOUT + PIPELINE_CYCLES +
+       ceil(B / BEAT_BYTES)`` (Latency), and the bench computes it from the
+       same constants
+     - ``+test=out_of_order`` (bound 195 cycles, 189 measured)

@@ -900,11 +900,27 @@ balanced with the C3 and C4 registers, because the head loop ends at the macro
 address pins and the read data start at them. ``reg_clk`` has its own small
 ungated tree.
 
-In idle (unit enabled, no valid access, ``atb_ready`` high) every gate is
-closed. Only the ungated flip-flops, the tree above the gates and the branches
-to the leaf gates toggle. Idle standard-cell power must be at most 15% of the
-full-load standard-cell power, both taken at the same corner and clock, full
-load being the activity of the sustained workload run.
+The gate of a macro clock pin takes the same signal as the macro's enable pin
+(``ren_in`` or ``wen_in``). Outside scan shift the clock pin therefore pulses
+at the edge that ends a cycle in which the enable pin is high, and at no other
+edge.
+
+The unit is idle once ``STATUS.idle`` reads 1, and stays idle while no access
+is valid, ``atb_ready`` stays high, ``atb_afvalid`` and ``atb_syncreq`` stay
+low, neither reset is asserted and no register is written. In idle every gate
+is closed, except that a register read opens the gates of the register port and
+of the read data register while the access is in progress. Only the ungated
+flip-flops, the tree above the gates and the branches to the leaf gates toggle.
+
+One case keeps two gates open in idle. When a window's head waits at an empty
+slot and the next slot holds a skip or lost mark, the slot-state groups of the
+head and head+1 are clocked every cycle until an access fills the head slot,
+the unit restarts or ``rst_n`` is asserted. Their enable is formed early from
+the two slot states alone, and ``STATUS.idle`` does not count marks.
+
+Idle standard-cell power, with the unit enabled, must be at most 15% of
+the full-load standard-cell power, both taken at the same corner and clock,
+full load being the activity of the sustained workload run.
 
 Scan
 ----
@@ -1204,6 +1220,11 @@ Known weaknesses
   and the overflow record of the late register's drops waits until the late
   accesses stop. The model case ``steady_drops`` ends 400 such cycles with one
   overflow record of 200. The count saturates at 65,535.
+- A window whose head waits at an empty slot with a skip or lost mark in the
+  next slot keeps two slot-state gates open in idle (see "Clocking and clock
+  gating"). Idle power then rises by those groups' clock power until an access
+  fills the slot. No bench run reads ``STATUS`` in that state, and the gate
+  checks cannot tell it from a fault.
 - A buffered record whose key the head has passed is sent as a late record,
   although it can only repeat a key whose slot was taken. Dropping and
   counting it would describe the stream better.
