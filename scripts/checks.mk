@@ -11,7 +11,7 @@ four-state:
 	SIM_RUN='$(SIM_RUN)' scripts/four_state.sh $(RTL_FILES)
 
 gate-checks:
-	SIM_BUILD='$(SIM_BUILD)' scripts/gate_checks.sh
+	SIM_BUILD='$(SIM_BUILD)' $(if $(CLOCK_PERIOD_NS),CLOCK_PERIOD_NS=$(CLOCK_PERIOD_NS)) scripts/gate_checks.sh
 
 scan-shift:
 	SIM_RUN='$(SIM_RUN)' python3 -B scripts/scan_shift.py --netlist $(LAYOUT_DIR)/$(TOP).v \

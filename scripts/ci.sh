@@ -23,6 +23,7 @@ step() {
 
 step tools make tools
 step bench make ci-bench
+step gate-checks make gate-checks
 step synthesis make synth
 step placement make layout-place
 step equivalence make equivalence-placed
