@@ -156,8 +156,13 @@ Sign-off draws 30 mutants over all modules, of which the bench must catch 26,
 and 20 more in control logic, of which it must catch 14. A mutant that a proof
 shows to change no output is replaced by another, and so is one that sign-off
 sets aside by rule. Whether a proof finishes within its time changes the draw,
-so the survivors differ a little from run to run. The figures of each whole
-run are in its record in ``runs/``.
+so the survivors differ a little from run to run. In the release run R1
+(``runs/r1_release.rst``) both revisions' runs caught 27 of 30 and 20 of 20.
+The survivors were the two gate mutants below that no proof removes and the
+checkpoint bit that cannot reach an output. The ``state_ahead`` gate mutant and
+two compressor gate enables were proved to change no output and redrawn, and
+the ``step == 10'd0`` mutant, one of those drawn in their place, was caught by
+``filter``.
 
 A mutant that changes only a clock gate, or a macro pin that matters only while
 its gated clock pulses, shows nowhere at the ports, so it survives sign-off's

@@ -80,3 +80,14 @@ detailed routing.
      - 0
      - 24,634, 58.4 % final
      - ``e1_first_eco_round.rst``
+   * - R1
+     - as L5 and E1, release run from a clean checkout
+     - both revisions routed, ECO round 1, whole sign-off with the release
+       bars, SIGNOFF PASS for each
+     - +18.2 and +7.2 (sign-off)
+     - 0
+     - +6.5 and +6.5 (sign-off)
+     - 10
+     - 0
+     - 24,634, 53.0 % start, 58.4 % final
+     - ``r1_release.rst``
