@@ -20,13 +20,14 @@ committed views (``[[rebuilt]]``).
 The release bars were judged in both runs: ``rebuilt`` (3 of 3 views each),
 ``record`` (34 and 35 figures within 2 % of ``signoff.csv``), ``goals`` with
 the die area (26,034 um2 against 25,900 to 26,100) and, for revision 1,
-``faults`` (9 of 9). ``signoff/pending`` was empty. The whole log of each run is
-in ``r1_signoff_excerpt.txt``.
+``faults`` (9 of 9). ``signoff/pending`` was empty. The sign-off command's
+output for each revision is in ``r1_signoff_excerpt.txt``.
 
 Steps
 -----
 
-Wall times from the run's log, 8 threads for synthesis and layout.
+Wall times from the run's log, stamped as it was written, with 4 threads for
+synthesis and layout.
 
 .. list-table::
    :header-rows: 1
