@@ -122,7 +122,9 @@ signoff`` for both revisions.
   register port and of the read data register within 32 cycles of a register
   access.
 - A run also fails if fewer than ten macro checkers or no gate checker were
-  bound, or if no macro cycle was checked.
+  bound, or if no macro cycle was checked, and ``make gate-checks`` fails if no
+  run reached a known idle state. Every one of the twelve runs does (18,645
+  idle cycles in all).
 
 The monitor sees only the ports, so it cannot tell the one idle case in which
 two slot-state gates stay open (a skip or lost mark behind an empty head slot)
@@ -184,9 +186,11 @@ stands as a planted fault (``[[fault]]`` in ``signoff/binnacle_dtu.toml``) that
        slot state, which clocks the head's slot groups in every cycle
      - ``clock gate opened while the unit was idle``
 
-The gate checks also catch two gate-enable mutants of the compressor
-(``record[1]`` stuck at 1 in ``any_record``, ``~rst_n`` stuck at 1 in a cache
-entry enable), which sign-off's proof removes as changing no output.
+``make gate-checks`` also fails on two gate-enable mutants of the compressor,
+put by hand into copies of the RTL for every instance (``record[1]`` stuck at 1
+in ``any_record``, ``~rst_n`` stuck at 1 in a cache entry enable), with ``clock
+gate opened while the unit was idle``. Sign-off's proof removes both as
+changing no output, and they are not kept as planted faults.
 
 Bit 3 of ``entry_key[entry] - head_key`` stuck at 1 in
 ``dtu_window_checkpoints`` cannot reach an output. That difference is only

@@ -41,12 +41,15 @@ $command > $out/build.log 2>&1 || fail "the bench did not build, see $out/build.
 # RUNS
 # A run passes on a last line of BENCH PASS with no BENCH FAIL and no error before it.
 failed=0
+idle_cycles=0
 for run in "${runs[@]}"; do
     name=$(echo "$run" | tr -d '+' | tr ' ' ',')
     log=$out/$name.log
     timeout $time_limit $out/obj/gate_bench $run +period_ns=$period_ns > $log 2>&1
     status=$?
-    last=$(grep -v '^- ' $log | tail -1)
+    last=$(grep -v -e '^- ' -e '^FIGURE gate_' $log | tail -1)
+    idle=$(awk '$1 == "FIGURE" && $2 == "gate_idle_cycles" { value = $3 } END { print value + 0 }' $log)
+    idle_cycles=$((idle_cycles + idle))
     if [ $status -ne 0 ] || [ "$last" != "BENCH PASS" ] || grep -qE 'BENCH FAIL|%Error|Assertion failed' $log; then
         echo "gate-checks: $name failed (exit $status), see $log"
         grep -m 3 -E 'BENCH FAIL|%Error|Assertion failed|gate_check' $log
@@ -57,6 +60,9 @@ done
 # RESULT
 echo "FIGURE gate_check_runs ${#runs[@]}"
 echo "FIGURE gate_check_failed_runs $failed"
+echo "FIGURE gate_idle_cycles $idle_cycles"
 [ $failed -eq 0 ] || fail "$failed of ${#runs[@]} runs failed"
+# Without an idle cycle the check of closed gates has judged nothing.
+[ $idle_cycles -gt 0 ] || fail "no run reached a known idle state"
 echo "gate-checks: ${#runs[@]} runs pass with the gate checks bound"
 echo "PASS"

@@ -9,6 +9,7 @@ package dtu_gate_check_pkg;
   int     macro_checkers;
   int     gate_checkers;
   longint macro_cycles;
+  longint idle_cycles;
 endpackage
 
 // PORT MONITOR
@@ -103,11 +104,15 @@ module dtu_gate_port_monitor (
     end
 
     dtu_gate_check_pkg::idle <= idle_known && quiet && armed;
+    if (dtu_gate_check_pkg::idle)
+      idle_cycles++;
     dtu_gate_check_pkg::register_quiet <= register_quiet_cycles >= REGISTER_TAIL;
   end
 
   // A checker that was never bound or never armed has checked nothing.
+  // The idle check is judged over all runs by the script that runs them.
   final begin
+    $display("FIGURE gate_idle_cycles %0d", idle_cycles);
     if (macro_checkers != 10 || gate_checkers == 0 || macro_cycles == 0)
       $error("BENCH FAIL gate checks: %0d macro checkers (10 expected), %0d clock gate checkers, %0d macro cycles checked",
              macro_checkers, gate_checkers, macro_cycles);
