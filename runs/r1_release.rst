@@ -157,6 +157,11 @@ FF, SLVT 3.5 % of 77,866 cells and the floorplan check, all PASS. On revision
 13.82 % of full load, the clock report, SLVT 3.8 % and the floorplan check, all
 PASS.
 
+After the run, ``make gate-checks`` was made to fail when no run reaches a
+known idle state (commit 228fd35). It passes on the same design at both clocks,
+with 18,645 idle cycles over the twelve runs. The release run used the check
+without that condition.
+
 Not checked
 -----------
 
