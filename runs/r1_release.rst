@@ -159,7 +159,8 @@ PASS.
 
 After the run, ``make gate-checks`` was made to fail when no run reaches a
 known idle state (commit 228fd35). It passes on the same design at both clocks,
-with 18,645 idle cycles over the twelve runs. The release run used the check
+with 18,645 idle cycles over the twelve runs at 925.9 ps and 19,361 at 888.9
+ps. The release run used the check
 without that condition.
 
 Not checked
