@@ -124,7 +124,7 @@ signoff`` for both revisions.
 - A run also fails if fewer than ten macro checkers or no gate checker were
   bound, or if no macro cycle was checked, and ``make gate-checks`` fails if no
   run reached a known idle state. Every one of the twelve runs does (18,645
-  idle cycles in all).
+  idle cycles in all at 925.9 ps).
 
 The monitor sees only the ports, so it cannot tell the one idle case in which
 two slot-state gates stay open (a skip or lost mark behind an empty head slot)
