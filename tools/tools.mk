@@ -4,13 +4,13 @@ SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_THREADS ?= 4
 SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null)
 
-# $(call run_synthesis,FOLDER) writes $(TOP).v, the reports and the stages for equivalence into FOLDER.
+# $(call run_synthesis,FOLDER[,RTL]) writes $(TOP).v, the reports and the stages for equivalence into FOLDER.
 define run_synthesis
 @mkdir -p $(1)
 @echo "synthesis of $(TOP) into $(1)"
 @SYNTH_TOP=$(TOP) SYNTH_OUT=$(1) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_SDC=$(FUNC_SDC) \
 SYNTH_LIBS='$(SLOW_LIBS)' SYNTH_MACRO_LIBS='$(MACRO_LIBS)' SYNTH_LEFS='$(LEFS)' \
-SYNTH_RTL='$(RTL_FILES)' VALUE_CACHE_ENTRIES='$(VALUE_CACHE_ENTRIES)' \
+SYNTH_RTL='$(or $(2),$(RTL_FILES))' VALUE_CACHE_ENTRIES='$(VALUE_CACHE_ENTRIES)' \
 $(SYNTH) $(SYNTH_SCRIPT) > $(1)/synth.log 2>&1 || { tail -30 $(1)/synth.log; exit 1; }
 @grep -h "FLOW-040\|FLOW-042\|PROOF-001" $(1)/synth.log
 endef
@@ -74,3 +74,12 @@ tools:
 
 # LAYOUT HOOKS
 LAYOUT_HOOKS := tools/layout_hooks.tcl
+
+# $(call run_patch_synthesis,FOLDER,TOP,RTL,SDC) maps the patch logic of a functional ECO into FOLDER.
+define run_patch_synthesis
+@mkdir -p $(1)
+@echo "synthesis of the patch logic $(2) into $(1)"
+@PATCH_TOP=$(2) PATCH_OUT=$(1) PATCH_RTL='$(3)' PATCH_SDC=$(4) SYNTH_THREADS=$(SYNTH_THREADS) \
+SYNTH_LIBS='$(SLOW_LIBS)' SYNTH_LEFS='$(LEFS)' \
+$(SYNTH) tools/patch_synth.tcl > $(1)/synth.log 2>&1 || { tail -30 $(1)/synth.log; exit 1; }
+endef
