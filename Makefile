@@ -1,10 +1,13 @@
 TOP := binnacle_dtu
 CONFIG := signoff/$(TOP).toml
 CONFIG_REV2 := signoff/$(TOP)_rev2.toml
+CONFIG_REV3 := signoff/$(TOP)_rev3.toml
 SIGNOFF := signoff
 
 # SOURCES
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+# Revision 3's own checks read its design description, eco/rev3/design.json.
+DESIGN_JSON ?= design.json
+RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
 FUNC_SDC := constraints/func.sdc
 
 # PLATFORM
@@ -42,9 +45,10 @@ include tools/tools.mk
 include scripts/checks.mk
 -include flow/flow.mk
 include eco/eco.mk
+include eco/rev3.mk
 
 .DEFAULT_GOAL := all
-.PHONY: all synth equivalence equivalence-placed check early bench model ci ci-bench ci-early ci-floorplan \
+.PHONY: all synth equivalence equivalence-placed check early bench model ci ci-bench ci-rev3-bench ci-early ci-floorplan \
     signoff own-checks views vt-mix floorplan clean FORCE
 .DELETE_ON_ERROR:
 
@@ -58,7 +62,7 @@ $(SYNTH_DIR)/inputs.sha: FORCE
 	    $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
-	@test -n "$(RTL_FILES)" || { echo "synth: design.json lists no RTL files"; exit 1; }
+	@test -n "$(RTL_FILES)" || { echo "synth: $(DESIGN_JSON) lists no RTL files"; exit 1; }
 	$(call run_synthesis,$(SYNTH_DIR))
 
 $(SYNTH_DIR)/counts.txt: $(SYNTH_NETLIST) scripts/cell_counts.py
@@ -110,6 +114,9 @@ ci:
 ci-bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/so-bench
 
+ci-rev3-bench: rev3-sources
+	$(SIGNOFF) run $(CONFIG_REV3) --only lock,design,bench --out build/ci/so-rev3-bench
+
 ci-early: $(PLACED_DEF)
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) --out build/ci/so-early
 
@@ -120,12 +127,15 @@ ci-floorplan: $(LAYOUT_DIR)/5_place.odb
 # FULL SIGN-OFF
 # Every check runs even after a failure, so that one run lists all the open work. The own checks
 # name no built file, so they never rebuild the layout under themselves.
-signoff: synth layout layout-handoff eco eco-handoff
+signoff: synth layout layout-handoff eco eco-handoff rev3-synth rev3 rev3-handoff
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	$(SIGNOFF) run $(CONFIG_REV2) $(SIGNOFF_ARGS) --out build/signoff/$(TOP)_rev2 || status=1; \
 	$(MAKE) --no-print-directory -k own-checks LAYOUT_DIR=$(ECO_DIR) CLOCK_PERIOD_NS=$(ECO_PERIOD_NS) || status=1; \
+	$(SIGNOFF) run $(CONFIG_REV3) $(SIGNOFF_ARGS) --out build/signoff/$(TOP)_rev3 || status=1; \
+	$(MAKE) --no-print-directory -k own-checks LAYOUT_DIR=$(REV3_ECO_DIR) CLOCK_PERIOD_NS=$(ECO_PERIOD_NS) \
+	    DESIGN_JSON=eco/rev3/design.json || status=1; \
 	exit $$status
 
 own-checks: $(OWN_CHECKS)
@@ -135,10 +145,11 @@ own-checks: $(OWN_CHECKS)
 # the ones it has just built. Renew them after a change that moves the layout or its constraints.
 VIEW_FILES := $(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib
 
-views: layout-handoff eco-handoff
-	mkdir -p views/rev1 views/rev2
+views: layout-handoff eco-handoff rev3-handoff
+	mkdir -p views/rev1 views/rev2 views/rev3
 	cp $(addprefix $(HANDOFF_DIR)/,$(VIEW_FILES)) views/rev1/
 	cp $(addprefix $(ECO_HANDOFF_DIR)/,$(VIEW_FILES)) views/rev2/
+	cp $(addprefix $(REV3_HANDOFF_DIR)/,$(VIEW_FILES)) views/rev3/
 
 vt-mix:
 	python3 scripts/cell_counts.py $(LAYOUT_DEF) --max-slvt-percent 35
@@ -148,6 +159,6 @@ floorplan:
 	    --chains $(LAYOUT_DIR)/scan_chains.txt
 
 clean:
-	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(LAYOUT_DIR) build/ci build/bench build/model build/signoff build/checks
+	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(LAYOUT_DIR) $(REV3_DIR) build/ci build/bench build/model build/signoff build/checks
 
 FORCE:

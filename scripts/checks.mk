@@ -3,7 +3,7 @@
 # check. Each script fails on a missing input instead.
 LAYOUT_DIR ?= build/layout
 CHECK_THREADS := 4
-BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))' 2>/dev/null)
+BENCH_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN_JSON) 2>/dev/null)
 
 .PHONY: four-state gate-checks scan-shift idle-power clock-report
 
@@ -11,7 +11,7 @@ four-state:
 	SIM_RUN='$(SIM_RUN)' scripts/four_state.sh $(RTL_FILES)
 
 gate-checks:
-	SIM_BUILD='$(SIM_BUILD)' $(if $(CLOCK_PERIOD_NS),CLOCK_PERIOD_NS=$(CLOCK_PERIOD_NS)) scripts/gate_checks.sh
+	SIM_BUILD='$(SIM_BUILD)' DESIGN_JSON=$(DESIGN_JSON) $(if $(CLOCK_PERIOD_NS),CLOCK_PERIOD_NS=$(CLOCK_PERIOD_NS)) scripts/gate_checks.sh
 
 scan-shift:
 	SIM_RUN='$(SIM_RUN)' python3 -B scripts/scan_shift.py --netlist $(LAYOUT_DIR)/$(TOP).v \

@@ -23,6 +23,7 @@ step() {
 
 step tools make tools
 step bench make ci-bench
+step rev3-bench make ci-rev3-bench
 step gate-checks make gate-checks
 step synthesis make synth
 step placement make layout-place

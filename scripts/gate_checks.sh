@@ -5,6 +5,7 @@ out=build/checks/gate_checks
 top=binnacle_dtu_tb
 kit_cells=${FLOW_HOME:-}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 period_ns=${CLOCK_PERIOD_NS:-0.9259}
+design=${DESIGN_JSON:-design.json}
 time_limit=120
 
 fail() {
@@ -15,10 +16,10 @@ fail() {
 
 # INPUTS
 [ -n "${SIM_BUILD:-}" ] || fail "SIM_BUILD is not set"
-mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
-mapfile -t bench < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))')
-mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
-[ ${#rtl[@]} -gt 0 ] && [ ${#bench[@]} -gt 0 ] && [ ${#runs[@]} -gt 0 ] || fail "design.json lists no RTL, bench or runs"
+mapfile -t rtl < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
+mapfile -t bench < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design")
+mapfile -t runs < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design")
+[ ${#rtl[@]} -gt 0 ] && [ ${#bench[@]} -gt 0 ] && [ ${#runs[@]} -gt 0 ] || fail "$design lists no RTL, bench or runs"
 for file in "${rtl[@]}" "${bench[@]}" models/fakeregfile_128x64.v models/fakeregfile_64x64.v tb/dtu_gate_checks.sv \
     "$kit_cells"; do
     [ -f "$file" ] || fail "missing $file"
