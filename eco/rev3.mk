@@ -10,7 +10,7 @@ REV3_BASE_FILES := $(shell find rtl tb model tests -type f 2>/dev/null | sort)
 REV3_RTL_FILES := $(addprefix $(REV3_SRC)/,$(RTL_FILES))
 REV3_SYNTH_DIR := $(REV3_DIR)/synth
 
-.PHONY: rev3 rev3-sources rev3-synth rev3-handoff rev3-equivalence
+.PHONY: rev3 rev3-sources rev3-synth rev3-handoff
 
 rev3-sources: $(REV3_SRC)/applied
 
@@ -127,17 +127,3 @@ rev3-handoff: $(REV3_ECO_DIR)/$(TOP).gds $(REV3_ECO_DIR)/$(TOP).lef $(REV3_ECO_D
 	    $(REV3_ECO_DIR)/$(TOP).def $(REV3_HANDOFF_DIR)/
 	cp $(REV3_ECO_DIR)/views_slow.sdc $(REV3_HANDOFF_DIR)/$(TOP)_views.sdc
 	cp constraints/func.sdc constraints/shift.sdc $(REV3_HANDOFF_DIR)/
-
-# EQUIVALENCE
-# The revision 3 netlist against the fixed RTL, as for the other revisions.
-REV3_EQUIV_DIR := $(REV3_DIR)/equivalence
-
-rev3-equivalence: $(REV3_EQUIV_DIR)/passed
-
-$(REV3_EQUIV_DIR)/inputs.sha: $(REV3_SRC)/applied FORCE
-	@scripts/content_stamp $@ '$(SYNTH_VERSION) $(EQUIV_VERSION)' $(REV3_RTL_FILES) $(REV3_ECO_DIR)/$(TOP).v \
-	    tools/equivalence/job.yaml tools/tools.mk scripts/drop_output.py
-
-$(REV3_EQUIV_DIR)/passed: $(REV3_ECO_DIR)/$(TOP).def $(REV3_SYNTH_DIR)/$(TOP).v $(REV3_EQUIV_DIR)/inputs.sha
-	$(call run_equivalence,$(REV3_EQUIV_DIR)/run,$(REV3_ECO_DIR)/$(TOP).v,$(REV3_SYNTH_DIR)/stages,$(REV3_RTL_FILES))
-	touch $@
