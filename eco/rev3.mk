@@ -10,7 +10,7 @@ REV3_BASE_FILES := $(shell find rtl tb model tests -type f 2>/dev/null | sort)
 REV3_RTL_FILES := $(addprefix $(REV3_SRC)/,$(RTL_FILES))
 REV3_SYNTH_DIR := $(REV3_DIR)/synth
 
-.PHONY: rev3 rev3-sources rev3-synth rev3-handoff
+.PHONY: rev3 rev3-sources rev3-synth rev3-handoff rev3-model
 
 rev3-sources: $(REV3_SRC)/applied
 
@@ -27,6 +27,12 @@ $(REV3_SRC)/applied: $(REV3_DIR)/stamps/sources.sha
 	done
 	@test -z "$(REV3_CASES)" || cp $(REV3_CASES) $(REV3_SRC)/tests/cases/
 	@touch $@
+
+# MODELS
+# The fixed Murphi models and reference model, outside CI as for the released ones.
+rev3-model: rev3-sources
+	$(MAKE) -C $(REV3_SRC)/model BUILD=$(CURDIR)/$(REV3_DIR)/model model
+	cd $(REV3_SRC) && python3 model/dtu_model.py --self-test
 
 # SYNTHESIS OF THE FIXED RTL
 # The reference for the equivalence of the revision 3 netlist, and the source of its patch logic.
