@@ -64,3 +64,36 @@ binnacle_dtu_rev2,setup_slack_ns,0.00724
 binnacle_dtu_rev2,synth_cells,62743
 binnacle_dtu_rev2,timed_endpoints,54676
 binnacle_dtu_rev2,wire_length_um,578732
+binnacle_dtu_rev3,bench_burst_drops,0
+binnacle_dtu_rev3,bench_burst_overflow_records,0
+binnacle_dtu_rev3,bench_cycles,6137
+binnacle_dtu_rev3,bench_drain_bytes_per_cycle,16
+binnacle_dtu_rev3,bench_empty_window_latency_cycles,13
+binnacle_dtu_rev3,bench_idle_end_ns,5605.1
+binnacle_dtu_rev3,bench_idle_start_ns,3753.3
+binnacle_dtu_rev3,bench_lone_access_latency_cycles,13
+binnacle_dtu_rev3,bench_long_packets_after_stall_drain_bytes_per_cycle,16
+binnacle_dtu_rev3,bench_long_packets_drain_bytes_per_cycle,16
+binnacle_dtu_rev3,bench_out_of_order_max_wait_cycles,189
+binnacle_dtu_rev3,bench_random_phase0_drops,103
+binnacle_dtu_rev3,bench_random_phase1_drops,305
+binnacle_dtu_rev3,bench_random_phase2_drops,3
+binnacle_dtu_rev3,bench_random_phase3_drops,5
+binnacle_dtu_rev3,bench_random_phase4_drops,0
+binnacle_dtu_rev3,bench_window_peak_slots,240
+binnacle_dtu_rev3,bench_workload_end_ns,3753.3
+binnacle_dtu_rev3,bench_workload_start_ns,783.3
+binnacle_dtu_rev3,cell_area_um2,11603.7
+binnacle_dtu_rev3,cells_changed_pct,0.358304
+binnacle_dtu_rev3,core_area_um2,24634.4
+binnacle_dtu_rev3,die_area_um2,26034
+binnacle_dtu_rev3,excepted_endpoints,4514
+binnacle_dtu_rev3,exceptions,17
+binnacle_dtu_rev3,hold_slack_ns,0.005914
+binnacle_dtu_rev3,max_delays_ns,10.8889
+binnacle_dtu_rev3,period_ns,0.8889
+binnacle_dtu_rev3,power_mw,66.6481
+binnacle_dtu_rev3,setup_slack_ns,0.00724
+binnacle_dtu_rev3,synth_cells,63575
+binnacle_dtu_rev3,timed_endpoints,54676
+binnacle_dtu_rev3,wire_length_um,580986
