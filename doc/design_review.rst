@@ -18,6 +18,11 @@ the bench and the built design that remained after both revisions were signed
 off. None of them showed a fault at the ports, so the RTL was not changed, and
 the weaknesses they found are listed in the specification.
 
+Row R30 is the functional defect that revision 3 fixes, and rows E1 to E5 are
+faults found in one reading of the plan for that ECO, across the requirements,
+the released design and the plan. Each was fixed in the plan before the work
+started.
+
 The last column names the test or run that covers each row, and runs that do
 not exist yet are marked planned. The testbench's twelve runs (``workload``,
 ``latency``, ``out_of_order``, ``same_parity``, ``overrun``, ``filter``,
@@ -172,11 +177,11 @@ also runs alone with its own ``+test=`` name.
      - Resynchronizing to the key after the last access moves the head back
        when that access is a straggler older than the head.
      - low
-     - none. The head always jumps, because a stream that ran 768 to 1,023
-       keys on during the overrun aliases to a key behind the head, and only
-       the jump puts the head in front of it again. Listed as a known
-       weakness.
-     - not covered
+     - none in revisions 1 and 2. The head always jumps, because a stream
+       that ran 768 to 1,023 keys on during the overrun aliases to a key
+       behind the head, and only the jump puts the head in front of it again.
+       Fixed in revision 3 (R30)
+     - ``+test=resync_rule`` of revision 3 (R30)
    * - R15
      - A record in the bank buffer whose key the head has passed is sent as
        late. The head never passes an empty slot that the buffer holds, so
@@ -275,9 +280,9 @@ also runs alone with its own ``+test=`` name.
      - No run resynchronizes when the newest access before the jump is a
        straggler older than the head.
      - medium
-     - none needed. The head moves back as specified, and the core's next keys
-       overrun once more or look late, with two or more extra drops. Listed as
-       a known weakness
+     - none in revisions 1 and 2. The head moves back as specified there, and
+       the core's next keys overrun once more or look late, with two or more
+       extra drops. Fixed in revision 3 (R30)
      - ``+test=resync_straggler`` in ``directed`` (five situations, 98 packets
        a core compared with the model)
    * - R25
@@ -329,3 +334,68 @@ also runs alone with its own ``+test=`` name.
        ceil(B / BEAT_BYTES)`` (Latency), and the bench computes it from the
        same constants
      - ``+test=out_of_order`` (bound 195 cycles, 189 measured)
+   * - R30
+     - A straggler in the last cycle with an access before a
+       resynchronization, or in the jump cycle itself, sets the jump target,
+       so the head moves back. In the model case ``resync_straggler`` the
+       released RTL then drops 22 more accesses a core and sends 19 more late
+       or full-key records than the corrected rule.
+     - high
+     - revision 3: ``last_key`` becomes the newest key seen in program order,
+       replaced only by a key 1 to 511 ahead of it, and loaded by every access
+       while the head is not valid. The old rule is an erratum of revisions 1
+       and 2 (specification, "Revisions")
+     - ``+test=resync_rule`` of revision 3, which fails on the released RTL in
+       five cases and passes on revision 3
+   * - E1
+     - One design description serves every configuration. With the fix in
+       ``rtl/`` and the new cases in the bench, revision 1's ``rtl`` check
+       would compare the released netlist with the fixed RTL, and its
+       ``gatesim`` would run a bench that must fail on it. The own checks read
+       the same file list.
+     - high
+     - ``rtl/``, ``tb/``, ``model/`` and the released cases stay as released.
+       Revision 3 has its own design description, ``eco/rev3/design.json``,
+       over a patched copy in ``build/rev3/src``, and the own checks take the
+       description as a parameter
+     - sign-off of all three revisions in one release run (planned)
+   * - E2
+     - Fixing in place and rebuilding the base from the version history breaks
+       in an exported tree or a shallow clone.
+     - high
+     - the RTL, bench and model changes are patches in ``eco/rev3/`` that make
+       applies to a copy. No step calls git
+     - clean-clone release run (planned)
+   * - E3
+     - "The head never moves back" contradicts the aliasing case, in which a
+       stream 768 to 1,023 keys on belongs 1 to 256 behind the head. Comparing
+       a cycle's two keys with each other picks head-300 over head+300.
+       ``last_key`` has no reset, so a gated update would keep a stale value
+       after reset, restart or scan.
+     - high
+     - a running newest key, each key compared with it (1 to 511 ahead), and
+       loaded by every access while the head is not valid. The guarantee is
+       stated relative to the newest key. No new register, since the clock
+       tree is frozen
+     - model cases ``resync_jump_straggler``, ``resync_before_straggler``,
+       ``resync_pair_straggler``, ``resync_ahead_511``, ``resync_ahead_512``
+       and ``resync_alias``, and the reset, restart and enable checks, all in
+       ``+test=resync_rule``
+   * - E4
+     - The timing rounds, SPEF and views of revision 2 reuse revision 1's
+       parasitics. The patch sits on the one-cycle head advance, which would
+       then be timed without its wires.
+     - high
+     - the patched database is extracted again after the incremental route
+       and before each round. Revision 3's SPEF and views come from its own
+       extraction
+     - revision 3 ``slack``, ``parasitics`` and ``rebuilt``
+   * - E5
+     - Revision 2's ``[frozen]`` keeps ``logic``, ``placement`` and every
+       layer, so any patch fails it. The grid has no freeze kind of its own,
+       and the changed-instance goal leaves out removed cells.
+     - medium
+     - revision 3 keeps ports, pins, pin order, outline, clock tree and the
+       layers M8 and M9, the grid is held by ``grid`` and ``ir``, and the goal
+       counts added, removed and moved cells against 1 %
+     - revision 3 ``frozen`` and ``goals``

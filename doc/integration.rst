@@ -163,32 +163,41 @@ with the ones it has just built.
    * - view
      - revision 1
      - revision 2
+     - revision 3
    * - LEF abstract
      - ``views/rev1/binnacle_dtu.lef``
      - ``views/rev2/binnacle_dtu.lef``
+     - ``views/rev3/binnacle_dtu.lef``
    * - Liberty, SS (0.63 V, 100 C)
      - ``views/rev1/binnacle_dtu_slow.lib``
      - ``views/rev2/binnacle_dtu_slow.lib``
+     - ``views/rev3/binnacle_dtu_slow.lib``
    * - Liberty, FF
      - ``views/rev1/binnacle_dtu_fast.lib``
      - ``views/rev2/binnacle_dtu_fast.lib``
+     - ``views/rev3/binnacle_dtu_fast.lib``
    * - written from
      - ``build/layout/8_finish.odb``
      - ``build/eco/round_1.odb``
+     - ``build/rev3/eco/round_1.odb``
    * - ``clk`` in the timing models
      - 925.9 ps
+     - 888.9 ps
      - 888.9 ps
    * - constraints of the timing models
      - ``constraints/func.sdc`` without its ``set_driving_cell`` line
      - the same, read after ``set clk_period 888.9``
+     - as revision 2
    * - make target
      - ``make layout-handoff``
      - ``make eco-handoff``
+     - ``make rev3-handoff``
    * - all views gathered in
      - ``build/handoff/rev1``
      - ``build/handoff/rev2``
+     - ``build/handoff/rev3``
 
-``make views`` copies the LEF and Liberty of both revisions into ``views/``.
+``make views`` copies the LEF and Liberty of every revision into ``views/``.
 The gathered folders also hold the GDS (kit cells and macros merged), the
 routed Verilog netlist with scan stitched, the extracted SPEF, the DEF, the
 ``func`` and ``shift`` constraints, and the constraints that the timing models
@@ -208,6 +217,19 @@ the same size, pins and obstructions (the two LEF files differ only in their
 first line), and it swaps in for revision 1 without a floorplan change. Its cells differ from revision 1 only in threshold flavour,
 in place, so the netlist, the GDS and the timing models differ and the wires
 and SPEF do not.
+
+Revision 3 keeps revision 2's ports, pins, outline, macros, grid and clock
+tree, and its LEF equals revision 2's apart from the first line, so it swaps in
+for revision 2 without a floorplan change. At the ports and registers it
+differs only in the ATB stream after an overrun of a core's window: the
+resynchronization takes the key after the newest key seen in program order,
+so a straggler no longer moves the head back (specification, "Overrun and
+resynchronization", and the erratum of revisions 1 and 2 under "Revisions").
+The register map, reset values and port timing budgets are unchanged. Its
+netlist holds 280 more cells than revision 2's (the patch logic of both
+windows and the buffers that read its registers). Its 280 new nets and the 100
+nets whose pins changed were routed, and its SPEF and timing models come from
+its own extraction.
 
 Sign-off status
 ---------------

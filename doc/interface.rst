@@ -299,6 +299,12 @@ is correct, and the testbench must accept both.
    * - an access of a core whose window is overrun
      - dropped and counted, also when its key lies in the window or behind
        the head
+   * - a straggler (a key behind the newest key seen) in the cycle of a
+       resynchronization or in the cycles before it
+     - dropped and counted while overrun. In revision 3 it never sets the
+       jump target, which is the key after the newest key seen. Revisions 1
+       and 2 jump to the key after the last access that reached C2, which may
+       be the straggler (an erratum)
    * - a late access and window records of the same core in one cycle
      - the late record goes first, alone in the core's first lane, and the
        window records follow from the next cycle

@@ -306,6 +306,97 @@ C2 of core 0.
        cycles.
      - none (always on)
 
+Revision 3 jump
+---------------
+
+``eco/rev3/message_model.patch`` brings the message model to revision 3's
+rule, and ``make rev3-model`` runs it from the patched copy. The model keeps
+``last_key`` as the design does. Each access of a cycle is compared with
+``last_key`` as it stood at the start of the cycle, a key 1 to 7 ahead of it
+replaces it, and of two such keys the further one wins. At the model's 16 keys,
+7 and 8 stand for 511 and 512. The compare tests the top bit of the modular
+distance, which keeps its form at four bits, and 8 is also the model's end of
+the too-far range. While the head is not valid, the newer key of the cycle is
+loaded with no compare. The register has no value after a reset or restart, so
+a read before the next load stops the run. ``JUMP_PAST_NEWEST`` set to false
+gives the released rule.
+
+The property is checked with the ghost program-order numbers. At every
+resynchronization the new head must be the successor of the newest access sent
+since the head was taken. It holds only within the reach of the compare, so the
+property applies while every access is at most 7 keys ahead of or 8 behind the
+newest key of the cycles before, and the two accesses of the cycle that takes
+the head are within 7 of each other. We do not assert that the head never moves
+back: in ``rev3_alias`` the stream is 12 to 15 keys on at the jump, and the
+right target looks behind the head.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - settings
+     - states
+     - time
+   * - ``rev3_straggler``
+     - ``IN_FLIGHT`` 2, ``REORDER`` 3, ``RUN_AHEAD`` 5, release on
+     - 14,632,000
+     - 152 s
+   * - ``rev3_alias``
+     - ``IN_FLIGHT`` 2, ``REORDER`` 2, ``RUN_AHEAD`` 16, ``TIMEOUT`` 0
+     - 9,281,820
+     - 84 s
+   * - ``rev3_reach_gap``
+     - ``IN_FLIGHT`` 1, ``GAP`` 3, ``RUN_AHEAD`` 8, ``TIMEOUT`` 0
+     - 8,434,320
+     - 71 s
+   * - ``rev3_reach_reorder``
+     - one pipe, ``IN_FLIGHT`` 2, ``REORDER`` 9, ``RUN_AHEAD`` 9, ``TIMEOUT`` 0
+     - 7,522,120
+     - 72 s
+   * - ``rev3_restart``
+     - ``IN_FLIGHT`` 2, ``REORDER`` 2, ``RUN_AHEAD`` 5, ``REQUESTS`` 3,
+       ``TIMEOUT`` 0
+     - 8,200,116
+     - 67 s
+   * - ``rev3_restart_far``
+     - ``IN_FLIGHT`` 1, ``RUN_AHEAD`` 9, ``REQUESTS`` 3, ``TIMEOUT`` 0
+     - 6,041,996
+     - 49 s
+   * - ``rev3_reset``
+     - ``IN_FLIGHT`` 1, ``RUN_AHEAD`` 5, ``REQUESTS`` 2, ``RESETS`` 1,
+       ``TIMEOUT`` 0
+     - 4,436,136
+     - 38 s
+
+All seven pass, and so do the seven released configurations and the pipeline
+model on the patched copy (``no_release`` now takes 19,150,260 states and 164 s,
+because the newest key is kept outside overrun too). With the released rule,
+``rev3_straggler``, ``rev3_alias``, ``rev3_reach_reorder`` and ``rev3_restart``
+fail with "resynchronization: the head is not the key after the newest access".
+In the shortest trace, filtered key 0 takes the head after ``ENABLE`` rises, key
+4 in the same cycle overruns the window, and the straggler key 3 arrives in
+the jump cycle. The released rule jumps to 4, which was already sent and
+dropped, so the window overruns again, and the new rule jumps to 5. The other
+three runs send one access at a time, so the last key is the newest under
+either rule, and they hold the compare's limits, the reset and the far
+restart. Wrong forms of the rule fail them: a compare of 1 to 6 fails both
+reach runs, 1 to 8 fails ``rev3_reach_reorder``, a jump that ignores the jump
+cycle's accesses fails ``rev3_straggler``, and a register kept through reset or
+restart fails ``rev3_reset`` and ``rev3_restart_far``.
+
+Three cuts keep each run within five minutes: release is on only in
+``rev3_straggler`` (with six keys of run-ahead it ran past 300 s), the far
+restart has one access in flight, and ``rev3_reach_reorder`` takes one access a
+cycle. No revision 3 run has a flush or the followed record. The reset and
+far-restart runs send one access at a time. Reordering of 9 keys (576 at full
+size, beyond any real core) and gaps of 3 are used only to reach the 512
+boundary. With the reach condition removed the property fails in two shapes:
+two accesses of one cycle 256 and 512 ahead of the newest key (the one 512
+ahead is compared with the start-of-cycle value and never counts), and a
+straggler that takes the head while a key 512 or more ahead of it is in
+flight. Both need the cores' span of keys in flight to reach 512, and the
+specification states the condition.
+
 Reference model
 ---------------
 

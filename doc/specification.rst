@@ -315,11 +315,30 @@ Overrun and resynchronization
 A too-far-ahead drop makes the window overrun. The records held before it
 still leave in key order. When the head reaches an empty slot with no slot
 held in the core's window and the bank buffer empty, it moves to the key after
-the newest key seen at C2 (the key of the last access that reached C2,
-including one dropped in that cycle), even when that key lies behind the head.
-Of two accesses in one cycle the newer key counts. The slot states and
-checkpoints are cleared and overrun clears, and so do the newest held key and
-the flush target. The first record after that carries its full key.
+the newest key seen, even when that key lies behind the head. The slot states
+and checkpoints are cleared and overrun clears, and so do the newest held key
+and the flush target. The first record after that carries its full key.
+
+The newest key seen is a running key in program order (``last_key`` in each
+window). While the head is valid, each access at C2 is compared with it,
+including one dropped in that cycle, and a key 1 to 511 ahead of it replaces
+it. Of two such keys in one cycle the one further ahead counts. A key equal to
+it, or 512 to 1,023 ahead of it (which is the same as behind it), leaves it as
+it is, so a straggler never moves it back. While the head is not valid, every
+access loads it with the newer key of its cycle and no compare, so no value
+from before a reset, restart or scan is kept. The jump takes the accesses of
+its own cycle into account by the same rule.
+
+The guarantee is relative to the newest key seen, not to the head: the head
+jumps to the key after the newest access in program order, provided every
+access lies less than 512 keys ahead of, and at most 512 behind, the newest
+key seen as it stood at the start of its cycle. A stream that ran 768 to 1,023
+keys on during the overrun aliases to a key up to 256 behind the head, and the
+head moves back to it, as it must. The cores keep their keys in flight far
+within that span.
+
+Revisions 1 and 2 take the key of the last access that reached C2 instead,
+which is the erratum described under "Revisions".
 
 Restart
 ~~~~~~~
@@ -1189,6 +1208,45 @@ rebuilds revision 1 unchanged and then derives revision 2 from it. Revision 2
 has its own sign-off configuration with the same limits, its own clock and a
 record of what is frozen.
 
+Revision 3 is revision 2 with the resynchronization rule of "Overrun and
+resynchronization", at 888.9 ps. It is derived from the routed revision 2
+database, after its timing round, by a functional ECO and then timing ECO
+rounds, never by a new synthesis or placement of the design.
+
+- Frozen: ports, pins and their order, the outline, macros, the power grid,
+  the clock gates and the clock tree, and the supply layers M8 and M9.
+- Allowed: new cells in free sites beside the logic they join, the incremental
+  routing of the nets whose pins change, and the timing rounds of revision 2.
+- At most 1% of revision 2's instances may be added, removed or moved across
+  all rounds, counted against its placed standard cells.
+- The SLVT cap of 35% and the idle limit of 15% still hold.
+- Every round records its WNS, TNS, worst hold slack, the cells added,
+  removed, moved and resized, and the nets rerouted.
+
+The fix uses the existing ``last_key`` registers of both windows, because a new
+register would be a new sink of the frozen clock tree. Its logic lies on the
+one-cycle head advance, which is extracted anew after the incremental route,
+and every timing round, SPEF and hand-off view of revision 3 comes from revision
+3's own extraction.
+
+Erratum of revisions 1 and 2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revisions 1 and 2 resynchronize to the key after the last access that reached
+C2, in arrival order, and take the newer of two accesses in one cycle by their
+own distance. When the last access before the jump is a straggler behind the
+head, the head moves back. The keys that the core sends on are then too far
+ahead of the new head, so the window overruns once more and more accesses
+drop before the next jump. Where those keys are 512 or more ahead of the new
+head they look late, and about every second access drops until the keys come
+round.
+
+At ATB the defect shows as a second overflow record of the core shortly after
+a record with a full key (the first record after a resynchronization), or as
+late records whose keys lie ahead of the full key just sent. Software that sees
+either can tell that accesses were lost, but not which ones. The overflow
+counts stay exact, so no loss goes uncounted.
+
 Model checking
 --------------
 
@@ -1208,13 +1266,16 @@ its commit, the report, review finding or failing test that calls for it.
 Known weaknesses
 ----------------
 
-- Resynchronization always jumps to the key after the newest one seen. If the
-  last access before the jump is a straggler older than the head, the head
-  moves back. The keys that the core sends on are then too far ahead of the new
-  head, so the window overruns once more and two more accesses drop before the
-  next jump. Where they are 512 or more keys ahead of it they look late instead,
-  and about every second one drops until the keys come round to the window. The
-  directed run's model case ``resync_straggler`` shows both.
+- Revision 3 follows the newest key seen only in steps of at most 511 keys.
+  A core whose keys restart at a value 1 to 512 behind the newest key seen
+  (a core reset alone, with the unit left enabled) leaves it in place until
+  its keys pass it, and an overrun in that time jumps ahead of the stream.
+  Enable and ``rst_n`` of the unit reload it with the first access.
+- The same 10-bit distance makes a straggler more than 511 keys behind the
+  newest key seen look ahead of it. After a stream has run more than 512 keys
+  on during an overrun, such a straggler replaces the newest key, and in a
+  reference-model run the jump that followed cost 20 more drops and 20 late
+  records. It needs a straggler older than any core's reordering distance.
 - A late access in every cycle while records are held refills the late
   register in each turn of the window, so late and window records alternate
   and the overflow record of the late register's drops waits until the late

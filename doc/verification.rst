@@ -144,6 +144,91 @@ Its sequence covers a burst, a synchronization request, a gap with a late
 access, a flush, a core reset alone in mid-burst and a register-port reset
 alone in mid-request.
 
+Revision 3 bench
+----------------
+
+Revision 3 runs the same bench with ``eco/rev3/bench.patch`` applied to a copy
+(``build/rev3/src``), against the fixed RTL and the reference model of
+``eco/rev3/reference_model.patch``. Sign-off takes at most twelve runs, so the
+run ``resync_rule`` stands in place of ``directed``. It first runs all that
+``directed`` runs, then the model cases of the new rule from ``eco/rev3/cases``
+(each core with its own keys, core 1 with its pipes swapped), then three
+directed checks. Every difference is collected and given in one error at the
+end of the run, with the case, the core and the count of extra drops and extra
+late or full-key records. The bench cannot tell a late record from a window
+record with a full key, so it counts both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case or check
+     - what it sends
+   * - ``resync_straggler``
+     - the released case, written again by the fixed model
+   * - ``resync_jump_straggler``
+     - a traced straggler, a filtered straggler, and a straggler beside key
+       head+301, each in the jump cycle
+   * - ``resync_before_straggler``
+     - a straggler in the last cycle before the jump with nothing in the jump
+       cycle, once behind the head and once ahead of the head but behind the
+       newest key
+   * - ``resync_pair_straggler``
+     - head-300 beside head+300 on both pipe orders, head-5 beside head+300,
+       and two keys ahead, the further one on either pipe
+   * - ``resync_ahead_511``, ``resync_ahead_512``
+     - a key exactly 511 or 512 ahead of the newest key, alone, beside a key
+       511 ahead, and beside a key in the window
+   * - ``resync_alias``
+     - a stream that runs about 800 and then about 1,000 keys on while 250
+       records drain, so that the jump target lies behind the head
+   * - reset, restart and enable checks
+     - traffic across a reset of ``clk``, across a disable and enable (a
+       restart) and across a write that leaves ``CTRL.ENABLE`` set. After the
+       event the keys go on 512 or more ahead of all seen before, then key
+       next+299 is sent and the stream follows. Each core must show exactly
+       one drop, a full-key first record and exactly two full-key records
+
+On the released RTL the revision 3 bench fails ``resync_rule`` and passes the
+other eleven runs. The counts are the same on both cores:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - extra drops
+     - extra late or full-key records
+     - other
+   * - ``resync_straggler``
+     - 22
+     - 19
+     - packets differ from packet 11
+   * - ``resync_jump_straggler``
+     - 4
+     - 0
+     - packets differ from packet 11
+   * - ``resync_before_straggler``
+     - 2
+     - -1
+     - 10 records never left
+   * - ``resync_pair_straggler``
+     - 23
+     - 12
+     - packets differ from packet 13
+   * - ``resync_ahead_512``
+     - 12
+     - 13
+     - 12 records never left
+
+``resync_ahead_511``, ``resync_alias`` and the three checks give the same
+result under both rules and pass on the released RTL. On the fixed RTL all
+twelve runs pass (``resync_rule`` takes 22,693 cycles). Each of these wrong
+forms of the new rule, put by hand into a copy of the fixed RTL, fails
+``resync_rule``: the pair compare alone, no 511 bound, a key 512 ahead also
+counted, the bound at 510, the compare made also without a head, pipe 1
+preferred when both keys are ahead, and a jump that leaves out the jump
+cycle's accesses. The fixed reference model passes its self-test (32 checks,
+the released one 24).
+
 Model checks
 ------------
 
