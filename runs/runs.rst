@@ -91,3 +91,14 @@ detailed routing.
      - 0
      - 24,634, 53.0 % start, 58.4 % final
      - ``r1_release.rst``
+   * - E2
+     - E1 layout, revision 3 functional ECO and timing round 1 at 888.9 ps
+     - 280 cells added, 380 nets routed, 82 threshold swaps, whole sign-off,
+       SIGNOFF PASS
+     - +7.2 (sign-off)
+     - 0
+     - +5.9 (sign-off)
+     - incremental route
+     - 0
+     - 24,634
+     - ``e2_functional_eco.rst``
