@@ -10,7 +10,7 @@ REV3_BASE_FILES := $(shell find rtl tb model tests -type f 2>/dev/null | sort)
 REV3_RTL_FILES := $(addprefix $(REV3_SRC)/,$(RTL_FILES))
 REV3_SYNTH_DIR := $(REV3_DIR)/synth
 
-.PHONY: rev3 rev3-sources rev3-synth rev3-handoff rev3-model
+.PHONY: rev3 rev3-sources rev3-synth rev3-handoff rev3-model rev3-picture
 
 rev3-sources: $(REV3_SRC)/applied
 
@@ -133,3 +133,9 @@ rev3-handoff: $(REV3_ECO_DIR)/$(TOP).gds $(REV3_ECO_DIR)/$(TOP).lef $(REV3_ECO_D
 	    $(REV3_ECO_DIR)/$(TOP).def $(REV3_HANDOFF_DIR)/
 	cp $(REV3_ECO_DIR)/views_slow.sdc $(REV3_HANDOFF_DIR)/$(TOP)_views.sdc
 	cp constraints/func.sdc constraints/shift.sdc $(REV3_HANDOFF_DIR)/
+
+# PICTURE
+# Where the patch cells (red) and register taps (green) stand among the macros, for the documents.
+rev3-picture: $(REV3_ECO_DIR)/$(TOP).def eco/rev3/patch_picture.py
+	$(PYTHON_EXE) eco/rev3/patch_picture.py $< doc/images/rev3_patch.png \
+	    $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)

@@ -36,7 +36,13 @@ beside the register (44 taps).
 
 The patch cells start at the mean position of the cells they join and are
 legalized into free sites while every other cell is locked. Only the nets whose
-pins changed lose their wires before the incremental route.
+pins changed lose their wires before the incremental route. The picture, drawn
+from the routed DEF by ``make rev3-picture`` (``eco/rev3/patch_picture.py``),
+shows the patch cells of the two windows in red and the register taps in green,
+beside the C2 registers on the west side and between the window macros (blue).
+
+.. image:: ../doc/images/rev3_patch.png
+   :width: 600
 
 Rounds
 ------
