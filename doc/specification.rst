@@ -1244,8 +1244,10 @@ round.
 At ATB the defect shows as a second overflow record of the core shortly after
 a record with a full key (the first record after a resynchronization), or as
 late records whose keys lie ahead of the full key just sent. Software that sees
-either can tell that accesses were lost, but not which ones. The overflow
-counts stay exact, so no loss goes uncounted.
+either can tell that accesses were lost, but not which ones. With release off
+(``TIMEOUT`` = 0), records held behind the moved head can also wait until the
+keys come round: in the model case ``resync_before_straggler`` ten records a
+core had not left when the bench ended the case.
 
 Model checking
 --------------

@@ -112,6 +112,30 @@ chains), idle power 13.80 % of full load, clock report, SLVT 4.1 % of 78,146
 cells, and the floorplan check. The whole output is in
 ``e2_signoff_excerpt.txt``.
 
+Bench on the released RTL
+-------------------------
+
+Before the RTL patch, the revision 3 bench ran on a copy of the patched sources
+with the released ``rtl/`` (``signoff run --only design,bench`` with a
+configuration of that copy). Eleven runs passed and ``resync_rule`` failed:
+
+::
+
+    FAIL  bench        15 of 16 items passed, 87 s
+            fail run/test=resync_rule: BENCH FAIL resync_rule at 9584.100 ns, cycle 10350: case
+            resync_straggler core 0 packet 11: an overflow record of 2, the model expects key 811
+            as kind 2 from access 24
+    resync_rule: case resync_straggler core 0: 22 extra drops and 19 extra late or full-key records, packets differ from packet 11
+    resync_rule: case resync_jump_straggler core 0: 4 extra drops and 0 extra late or full-key records, packets differ from packet 11
+    resync_rule: case resync_before_straggler core 0: 2 extra drops and -1 extra late or full-key records, 10 records never left, packets differ from packet 31
+    resync_rule: case resync_pair_straggler core 0: 23 extra drops and 12 extra late or full-key records, packets differ from packet 13
+    resync_rule: case resync_ahead_512 core 0: 12 extra drops and 13 extra late or full-key records, 12 records never left, packets differ from packet 12
+
+Core 1 gave the same counts. The records that never left were still held
+behind the moved head when the case ended, since these cases run with release
+off. With the patch, all twelve runs pass (run E2's ``bench``, 16 of 16 items,
+and ``gatesim`` on the routed netlist, 24 of 24).
+
 Frozen layers
 -------------
 
