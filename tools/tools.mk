@@ -43,7 +43,7 @@ empty :=
 space := $(empty) $(empty)
 EQUIV_LIBERTY := $(subst $(space),$(comma)$(space),$(patsubst %,'%',$(SLOW_LIBS) $(MACRO_LIBS)))
 
-# $(call run_equivalence,FOLDER,NETLIST,HINTS[,RTL]) proves NETLIST equal to the RTL with scan held off. The checker
+# $(call run_equivalence,FOLDER,NETLIST,HINTS) proves NETLIST equal to the RTL with scan held off. The checker
 # refuses linked paths and inputs in its own folder, so it runs in the real folder with its inputs in in/.
 # Where the reference holds x (a unique case without a default), synthesis has chosen a value for it, so
 # the x may take any value that serves.
@@ -52,7 +52,7 @@ define run_equivalence
 @rm -rf $(1) && mkdir -p $(1)/in
 @$(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS)) --remove-port scan_out \
     $(if $(VALUE_CACHE_ENTRIES),-G VALUE_CACHE_ENTRIES=$(VALUE_CACHE_ENTRIES)) \
-    --findings $(1)/in/reference.findings -o $(1)/in/reference.v $(or $(4),$(RTL_FILES)) > $(1)/reference.log 2>&1 \
+    --findings $(1)/in/reference.findings -o $(1)/in/reference.v $(RTL_FILES) > $(1)/reference.log 2>&1 \
     || { tail -30 $(1)/reference.log; exit 1; }
 @python3 scripts/drop_output.py scan_out $(TOP) $(2) > $(1)/in/netlist.v
 @cp -r $(3) $(1)/in/hints
