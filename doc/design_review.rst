@@ -358,14 +358,15 @@ also runs alone with its own ``+test=`` name.
        Revision 3 has its own design description, ``eco/rev3/design.json``,
        over a patched copy in ``build/rev3/src``, and the own checks take the
        description as a parameter
-     - sign-off of all three revisions in one release run (planned)
+     - sign-off of all three revisions in the release run R2
+       (``runs/r2_release.rst``)
    * - E2
      - Fixing in place and rebuilding the base from the version history breaks
        in an exported tree or a shallow clone.
      - high
      - the RTL, bench and model changes are patches in ``eco/rev3/`` that make
        applies to a copy. No step calls git
-     - clean-clone release run (planned)
+     - the release run R2 from a fresh clone, with no version history used
    * - E3
      - "The head never moves back" contradicts the aliasing case, in which a
        stream 768 to 1,023 keys on belongs 1 to 256 behind the head. Comparing

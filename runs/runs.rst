@@ -102,3 +102,14 @@ detailed routing.
      - 0
      - 24,634
      - ``e2_functional_eco.rst``
+   * - R2
+     - as L5, E1 and E2, release run from a clean checkout
+     - all three revisions built, whole sign-off with the release bars,
+       SIGNOFF PASS for each
+     - +18.2, +7.2 and +7.2 (sign-off)
+     - 0
+     - +6.5, +6.5 and +5.9 (sign-off)
+     - 10
+     - 0
+     - 24,634, 53.0 % start, 58.4 % final
+     - ``r2_release.rst``
