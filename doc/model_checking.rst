@@ -368,8 +368,10 @@ right target looks behind the head.
      - 4,436,136
      - 38 s
 
-All seven pass, and so do the seven released configurations and the pipeline
-model on the patched copy (``no_release`` now takes 19,150,260 states and 164 s,
+The figures are those of one run of the patched Makefile's ``rev3`` target on
+the final patch. All seven pass, and so did the seven released configurations
+and the pipeline model in a whole run of the patched Makefile, made before
+``rev3_restart_far`` was added and with the same model file (``no_release`` now takes 19,150,260 states and 164 s,
 because the newest key is kept outside overrun too). With the released rule,
 ``rev3_straggler``, ``rev3_alias``, ``rev3_reach_reorder`` and ``rev3_restart``
 fail with "resynchronization: the head is not the key after the newest access".

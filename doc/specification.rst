@@ -1214,7 +1214,9 @@ database, after its timing round, by a functional ECO and then timing ECO
 rounds, never by a new synthesis or placement of the design.
 
 - Frozen: ports, pins and their order, the outline, macros, the power grid,
-  the clock gates and the clock tree, and the supply layers M8 and M9.
+  the clock gates and the clock tree. The wires of the supply layers M8 and M9
+  are held as drawn, and the lower grid is held by the grid and drop checks,
+  since the router moves signal wires on M1 to M7 beside the patch.
 - Allowed: new cells in free sites beside the logic they join, the incremental
   routing of the nets whose pins change, and the timing rounds of revision 2.
 - At most 1% of revision 2's instances may be added, removed or moved across
@@ -1272,7 +1274,9 @@ Known weaknesses
   A core whose keys restart at a value 1 to 512 behind the newest key seen
   (a core reset alone, with the unit left enabled) leaves it in place until
   its keys pass it, and an overrun in that time jumps ahead of the stream.
-  Enable and ``rst_n`` of the unit reload it with the first access.
+  This follows from the rule, and no run has sent it. Enable and ``rst_n`` of
+  the unit reload it with the first access, which the reset and restart checks
+  of ``+test=resync_rule`` cover.
 - The same 10-bit distance makes a straggler more than 511 keys behind the
   newest key seen look ahead of it. After a stream has run more than 512 keys
   on during an overrun, such a straggler replaces the newest key, and in a

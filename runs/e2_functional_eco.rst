@@ -26,7 +26,7 @@ removed.
 The first attempt read the C2 key registers directly. The patch's wires loaded
 those registers, which also drive the slot lookup, and setup after the
 incremental route and extraction fell to -80.0 ps with a TNS of -19,727.6 ps,
-over 318 slot-state endpoints among others. The patch logic itself took 391 ps
+and 318 of the 400 worst endpoints were slot-state registers. The patch logic itself took 391 ps
 from the key register to the adder. Two changes followed: the patch module was
 mapped against the real budget (inputs 250 ps into the cycle, since the key
 registers launch about 75 ps late against the head registers, and 380 ps left
