@@ -2,10 +2,12 @@ TOP := binnacle_dtu
 CONFIG := signoff/$(TOP).toml
 CONFIG_REV2 := signoff/$(TOP)_rev2.toml
 CONFIG_REV3 := signoff/$(TOP)_rev3.toml
+CONFIG_REV4 := signoff/$(TOP)_rev4.toml
 SIGNOFF := signoff
 
 # SOURCES
-# Revision 3's own checks read its design description, eco/rev3/design.json.
+# Revision 3's and 4's own checks read their design descriptions, eco/rev3/design.json and
+# rev4/design.json.
 DESIGN_JSON ?= design.json
 RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
 FUNC_SDC := constraints/func.sdc
@@ -46,9 +48,11 @@ include scripts/checks.mk
 -include flow/flow.mk
 include eco/eco.mk
 include eco/rev3.mk
+include rev4/rev4.mk
 
 .DEFAULT_GOAL := all
-.PHONY: all synth equivalence equivalence-placed check early bench model ci ci-bench ci-rev3-bench ci-early ci-floorplan \
+.PHONY: all synth equivalence equivalence-placed check early bench model ci ci-bench ci-rev3-bench ci-rev4-bench \
+    ci-rev4-gate-checks ci-early ci-floorplan \
     signoff own-checks views vt-mix floorplan clean FORCE
 .DELETE_ON_ERROR:
 
@@ -117,6 +121,13 @@ ci-bench:
 ci-rev3-bench: rev3-sources
 	$(SIGNOFF) run $(CONFIG_REV3) --only lock,design,bench --out build/ci/so-rev3-bench
 
+# Revision 4 moves clock gates, whose mutants show at no port, so CI draws its mutants too.
+ci-rev4-bench: rev4-sources
+	$(SIGNOFF) run $(CONFIG_REV4) --only lock,design,bench,mutants --out build/ci/so-rev4-bench
+
+ci-rev4-gate-checks: rev4-sources
+	$(MAKE) --no-print-directory gate-checks DESIGN_JSON=$(REV4_JSON) CLOCK_PERIOD_NS=$(REV4_PERIOD_NS)
+
 ci-early: $(PLACED_DEF)
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) --out build/ci/so-early
 
@@ -127,7 +138,7 @@ ci-floorplan: $(LAYOUT_DIR)/5_place.odb
 # FULL SIGN-OFF
 # Every check runs even after a failure, so that one run lists all the open work. The own checks
 # name no built file, so they never rebuild the layout under themselves.
-signoff: synth layout layout-handoff eco eco-handoff rev3-synth rev3 rev3-handoff
+signoff: synth layout layout-handoff eco eco-handoff rev3-synth rev3 rev3-handoff rev4-handoff
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
@@ -136,6 +147,8 @@ signoff: synth layout layout-handoff eco eco-handoff rev3-synth rev3 rev3-handof
 	$(SIGNOFF) run $(CONFIG_REV3) $(SIGNOFF_ARGS) --out build/signoff/$(TOP)_rev3 || status=1; \
 	$(MAKE) --no-print-directory -k own-checks LAYOUT_DIR=$(REV3_ECO_DIR) CLOCK_PERIOD_NS=$(ECO_PERIOD_NS) \
 	    DESIGN_JSON=eco/rev3/design.json || status=1; \
+	$(SIGNOFF) run $(CONFIG_REV4) $(SIGNOFF_ARGS) --out build/signoff/$(TOP)_rev4 || status=1; \
+	$(MAKE) --no-print-directory rev4-checks || status=1; \
 	exit $$status
 
 own-checks: $(OWN_CHECKS)
@@ -145,11 +158,12 @@ own-checks: $(OWN_CHECKS)
 # the ones it has just built. Renew them after a change that moves the layout or its constraints.
 VIEW_FILES := $(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib
 
-views: layout-handoff eco-handoff rev3-handoff
-	mkdir -p views/rev1 views/rev2 views/rev3
+views: layout-handoff eco-handoff rev3-handoff rev4-handoff
+	mkdir -p views/rev1 views/rev2 views/rev3 views/rev4
 	cp $(addprefix $(HANDOFF_DIR)/,$(VIEW_FILES)) views/rev1/
 	cp $(addprefix $(ECO_HANDOFF_DIR)/,$(VIEW_FILES)) views/rev2/
 	cp $(addprefix $(REV3_HANDOFF_DIR)/,$(VIEW_FILES)) views/rev3/
+	cp $(addprefix $(REV4_HANDOFF_DIR)/,$(VIEW_FILES)) views/rev4/
 
 vt-mix:
 	python3 scripts/cell_counts.py $(LAYOUT_DEF) --max-slvt-percent 35
@@ -159,6 +173,6 @@ floorplan:
 	    --chains $(LAYOUT_DIR)/scan_chains.txt
 
 clean:
-	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(LAYOUT_DIR) $(REV3_DIR) build/ci build/bench build/model build/signoff build/checks
+	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(LAYOUT_DIR) $(REV3_DIR) $(REV4_DIR) build/ci build/bench build/model build/signoff build/checks
 
 FORCE:

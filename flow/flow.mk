@@ -9,15 +9,15 @@ LAYOUT_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 PYTHON_EXE ?= python3
 OPENROAD ?= openroad
 
-LAYOUT_SCRIPT_1_floorplan := floorplan
-LAYOUT_SCRIPT_2_macros := macros
-LAYOUT_SCRIPT_3_pins := pins
-LAYOUT_SCRIPT_4_pdn := pdn
-LAYOUT_SCRIPT_5_place := place
-LAYOUT_SCRIPT_6_cts := cts
-LAYOUT_SCRIPT_7_route := route
-LAYOUT_SCRIPT_8_finish := finish
-LAYOUT_COMMON := flow/settings.tcl flow/setup.tcl
+LAYOUT_SCRIPT_1_floorplan ?= flow/floorplan.tcl
+LAYOUT_SCRIPT_2_macros ?= flow/macros.tcl
+LAYOUT_SCRIPT_3_pins ?= flow/pins.tcl
+LAYOUT_SCRIPT_4_pdn ?= flow/pdn.tcl
+LAYOUT_SCRIPT_5_place ?= flow/place.tcl
+LAYOUT_SCRIPT_6_cts ?= flow/cts.tcl
+LAYOUT_SCRIPT_7_route ?= flow/route.tcl
+LAYOUT_SCRIPT_8_finish ?= flow/finish.tcl
+LAYOUT_COMMON ?= flow/settings.tcl flow/setup.tcl
 
 LAYOUT_LEFS := $(LAYOUT_PLATFORM)/lef/asap7_tech_1x_201209.lef \
     $(foreach vt,R L SL,$(LAYOUT_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -30,7 +30,7 @@ LAYOUT_ENV := LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_S
 define layout_stage
 @mkdir -p $(LAYOUT_DIR)/logs
 @echo "layout stage $(1)"
-@$(LAYOUT_ENV) $(PNR) -exit -no_splash -log $(LAYOUT_DIR)/logs/$(1).log flow/$(LAYOUT_SCRIPT_$(1)).tcl \
+@$(LAYOUT_ENV) $(PNR) -exit -no_splash -log $(LAYOUT_DIR)/logs/$(1).log $(LAYOUT_SCRIPT_$(1)) \
     > /dev/null 2>&1 || { tail -30 $(LAYOUT_DIR)/logs/$(1).log; exit 1; }
 endef
 

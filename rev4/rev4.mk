@@ -1,0 +1,72 @@
+# REVISION 4
+# Revision 3's function with lower power, laid out anew at 888.9 ps. Its sources are revision 3's
+# copy with the patches of rev4/ applied on top, in the order of their names.
+REV4_DIR ?= build/rev4
+REV4_SRC := $(REV4_DIR)/src
+REV4_PATCHES := $(sort $(wildcard rev4/*.patch))
+REV4_JSON := rev4/design.json
+REV4_RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(REV4_JSON) 2>/dev/null)
+REV4_PERIOD := 888.9
+REV4_PERIOD_NS := 0.8889
+REV4_SDC := $(REV4_DIR)/func.sdc
+
+.PHONY: rev4 rev4-sources rev4-synth rev4-layout rev4-handoff rev4-checks
+
+rev4-sources: $(REV4_SRC)/applied
+
+$(REV4_DIR)/stamps/sources.sha: FORCE
+	@scripts/content_stamp $@ '' $(REV3_BASE_FILES) $(REV3_PATCHES) $(REV3_CASES) $(REV4_PATCHES)
+
+$(REV4_SRC)/applied: $(REV3_SRC)/applied $(REV4_DIR)/stamps/sources.sha
+	@rm -rf $(REV4_SRC)
+	@mkdir -p $(REV4_SRC)
+	@cp -r $(REV3_SRC)/rtl $(REV3_SRC)/tb $(REV3_SRC)/model $(REV3_SRC)/tests $(REV4_SRC)/
+	@for file in $(REV4_PATCHES); do \
+	    echo "revision 4: $$file"; \
+	    patch --quiet --forward --no-backup-if-mismatch -p1 -d $(REV4_SRC) < $$file || exit 1; \
+	done
+	@touch $@
+
+# CONSTRAINTS
+# The functional constraints at the revision 4 clock, for synthesis and layout.
+$(REV4_SDC): $(FUNC_SDC)
+	@mkdir -p $(REV4_DIR)
+	printf 'set clk_period %s\n' $(REV4_PERIOD) > $@
+	cat $< >> $@
+
+# SYNTHESIS
+REV4_SYNTH_DIR := $(REV4_DIR)/synth
+
+rev4-synth: $(REV4_SYNTH_DIR)/counts.txt
+
+$(REV4_SYNTH_DIR)/inputs.sha: $(REV4_SRC)/applied $(REV4_SDC) FORCE
+	@scripts/content_stamp $@ '$(SYNTH_VERSION) $(SLOW_LIBS) $(MACRO_LIBS)' \
+	    $(REV4_RTL_FILES) $(REV4_SDC) $(SYNTH_SCRIPT) tools/tools.mk
+
+$(REV4_SYNTH_DIR)/$(TOP).v: FUNC_SDC := $(REV4_SDC)
+$(REV4_SYNTH_DIR)/$(TOP).v: $(REV4_SYNTH_DIR)/inputs.sha
+	$(call run_synthesis,$(REV4_SYNTH_DIR),$(REV4_RTL_FILES))
+
+$(REV4_SYNTH_DIR)/counts.txt: $(REV4_SYNTH_DIR)/$(TOP).v scripts/cell_counts.py
+	python3 scripts/cell_counts.py $< > $@
+	tail -2 $@
+
+# LAYOUT
+# The stages of flow/ run in a folder of their own, with the settings and the clock structure
+# scripts of rev4/flow in place of the released ones.
+REV4_LAYOUT_DIR := $(REV4_DIR)/layout
+REV4_HANDOFF_DIR ?= build/handoff/rev4
+include rev4/flow/layout.mk
+
+rev4: rev4-layout
+
+rev4-layout: $(REV4_SYNTH_DIR)/$(TOP).v $(REV4_SDC)
+	@$(MAKE) --no-print-directory layout $(REV4_LAYOUT_VARS)
+
+rev4-handoff: rev4-layout
+	@VIEW_REVISION=4 $(MAKE) --no-print-directory layout-handoff $(REV4_LAYOUT_VARS) HANDOFF_DIR=$(REV4_HANDOFF_DIR)
+
+# OWN CHECKS
+rev4-checks:
+	@$(MAKE) --no-print-directory -k own-checks LAYOUT_DIR=$(REV4_LAYOUT_DIR) CLOCK_PERIOD_NS=$(REV4_PERIOD_NS) \
+	    DESIGN_JSON=$(REV4_JSON)

@@ -1,0 +1,51 @@
+include = ["signoff/binnacle_dtu.limits.toml", "signoff/binnacle_dtu.common.toml"]
+design = "rev4/design.json"
+patience = 3
+
+# Revision 4 is revision 3's function with lower power, laid out anew at 1.125 GHz from its own
+# synthesis. Its RTL is revision 3's copy with the patches of rev4/ applied, in build/rev4/src.
+[files]
+synth = "build/rev4/synth/binnacle_dtu.v"
+def = "build/rev4/layout/binnacle_dtu.def"
+gds = "build/rev4/layout/binnacle_dtu.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { clk_period = "888.9" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# COMMITTED VIEWS
+# make views renews them from build/handoff/rev4.
+[[rebuilt]]
+committed = "views/rev4/*.lef"
+built = "build/handoff/rev4/*.lef"
+
+[[rebuilt]]
+committed = "views/rev4/*.lib"
+built = "build/handoff/rev4/*.lib"
+
+# POWER
+[power]
+workload = "test=workload +period_ns=0.8889"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
+# FROZEN
+# The chip swaps revision 4 in for revision 3, so its ports, pins and outline are revision 3's.
+[frozen]
+start = "build/rev3/eco/binnacle_dtu.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+
+# TARGETS
+[[goal]]
+figure = "period_clk_ns"
+max = 0.8889
+
+[[goal]]
+figure = "power_mw"
+max = 65.0
