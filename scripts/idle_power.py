@@ -204,7 +204,7 @@ def write_saif(path, activity, window, ports, instances):
 
 
 # POWER
-def power_script(args, folder, saif_files):
+def power_script(args, folder, window, saif_path):
     spef = os.path.join(folder, f"{TOP}.spef")
     lines = ["source flow/settings.tcl", "",
              "# LIBRARIES AND LAYOUT",
@@ -216,18 +216,21 @@ def power_script(args, folder, saif_files):
     if args.period_ns is not None:
         lines += [f"set clk_period {args.period_ns * 1000.0:.1f}"]
     lines += [f"read_sdc {args.sdc}",
-             "set_propagated_clock [all_clocks]", "",
-             "# PARASITICS",
-             "extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules",
-             f"write_spef {spef}", f"read_spef {spef}"]
-    for window, path in saif_files.items():
-        lines += ["", f"# {window.upper()} WINDOW",
-                  f"read_saif -scope dut {path}",
-                  f'puts "WINDOW {window}"',
-                  "report_activity_annotation",
-                  f"report_power -digits 6 -format json > {os.path.join(folder, window + '_power.json')}",
-                  "report_power"]
-    script = os.path.join(folder, "power.tcl")
+              "set_propagated_clock [all_clocks]", "",
+              "# PARASITICS"]
+    # The first window extracts the wires, and the second reads them back.
+    if os.path.exists(spef):
+        lines += [f"read_spef {spef}"]
+    else:
+        lines += ["extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules",
+                  f"write_spef {spef}", f"read_spef {spef}"]
+    lines += ["", f"# {window.upper()} WINDOW",
+              f"read_saif -scope dut {saif_path}",
+              f'puts "WINDOW {window}"',
+              "report_activity_annotation",
+              f"report_power -digits 6 -format json > {os.path.join(folder, window + '_power.json')}",
+              "report_power"]
+    script = os.path.join(folder, f"power_{window}.tcl")
     with open(script, "w") as tcl:
         tcl.write("\n".join(lines) + "\n")
     return script
@@ -330,21 +333,29 @@ def run(args):
             raise CheckError(f"no net of {args.netlist} is in the VCD")
 
     # POWER
-    script = power_script(args, args.out, saif_files)
+    # Each window has a session of its own, because a second SAIF read in one session keeps the
+    # first one's activity on every pin that it does not list.
     power_log = os.path.join(args.out, "power.log")
-    for name in saif_files:
-        path = os.path.join(args.out, name + "_power.json")
+    spef = os.path.join(args.out, f"{TOP}.spef")
+    for path in [spef] + [os.path.join(args.out, name + "_power.json") for name in saif_files]:
         if os.path.exists(path):
             os.remove(path)
-    try:
-        with open(power_log, "w") as log:
-            status = subprocess.run([args.timer, "-exit", "-no_splash", "-threads", str(args.threads), script], stdout=log,
-                                    stderr=subprocess.STDOUT, timeout=POWER_TIME_LIMIT_S).returncode
-    except subprocess.TimeoutExpired:
-        raise CheckError(f"power analysis stopped after {POWER_TIME_LIMIT_S} s, see {power_log}")
-    text = open(power_log).read()
-    if status != 0 or re.search(r"^\[ERROR|^Error", text, re.M):
-        raise CheckError(f"power analysis failed (exit {status}), see {power_log}")
+    text = ""
+    for name, saif_path in saif_files.items():
+        script = power_script(args, args.out, name, saif_path)
+        window_log = os.path.join(args.out, f"power_{name}.log")
+        try:
+            with open(window_log, "w") as log:
+                status = subprocess.run([args.timer, "-exit", "-no_splash", "-threads", str(args.threads), script],
+                                        stdout=log, stderr=subprocess.STDOUT, timeout=POWER_TIME_LIMIT_S).returncode
+        except subprocess.TimeoutExpired:
+            raise CheckError(f"power analysis stopped after {POWER_TIME_LIMIT_S} s, see {window_log}")
+        window_text = open(window_log).read()
+        if status != 0 or re.search(r"^\[ERROR|^Error", window_text, re.M):
+            raise CheckError(f"power analysis failed (exit {status}), see {window_log}")
+        text += window_text
+    with open(power_log, "w") as log:
+        log.write(text)
 
     # Every window must have annotated nearly every pin from the simulation, or its figure
     # rests on the analyzer's default activity.
