@@ -229,6 +229,75 @@ preferred when both keys are ahead, and a jump that leaves out the jump
 cycle's accesses. The fixed reference model passes its self-test (32 checks,
 the released one 24).
 
+Revision 4
+----------
+
+Revision 4 adds two kinds of clock gate to revision 3's RTL. ``u_window_gate``
+in each window clocks the window's control registers that ran on the free
+clock before (head, checkpoint queue, flush and synchronization state, C4
+fields). ``u_control_gate`` in ``dtu_registers`` clocks ``CTRL``, ``TIMEOUT``,
+``ATB_ID`` and the range ``EN`` bits.
+
+``make gate-checks`` and ``make four-state`` take ``dtu_gate_checks.sv`` and
+``four_state_tb.sv`` from the folder of the bench files in the design
+description, so that each revision runs its own copy: ``tb`` for revision 1,
+``build/rev3/src/tb`` for revision 3 and ``build/rev4/src/tb`` for revision 4.
+Revision 3's copies are the released files. ``CHECK_OUT`` moves the output
+from ``build/checks`` to another folder.
+
+``rev4/4_gate_checks.patch`` extends revision 4's copy of the gate checks:
+
+- The idle check is bound to all ten clock gate cells of the kit's simulation
+  model (``ICGx1_ASAP7_75t_R`` to ``ICGx8DC_ASAP7_75t_R``), not only to the
+  one that the ``clock_gate`` wrapper uses. For every revision, ``make
+  gate-checks`` also fails before the build when the RTL instantiates a clock
+  gate cell that has no idle check bound.
+- ``u_window_gate`` must stay closed in idle like every other gate, and its
+  error names it. A run fails unless exactly two window gates are bound.
+- ``u_control_gate`` must stay closed in idle, register reads included. It is
+  also checked outside idle, where it may open only during a register write
+  and the 32 cycles after it, or while ``rst_n`` is low and in the 8 cycles
+  after. A run fails unless exactly one control gate is bound.
+
+We extended no idle exemption. The specification lets only the gates of the
+register port and of the read data register open in idle, during a register
+read, and neither new gate lies above them. A ``DROPS0`` or ``DROPS1`` read
+after an idle ``STATUS`` read therefore fails the run if it opens
+``u_control_gate``. The four-state bench needed no change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - revision 1
+     - revision 3
+     - revision 4
+   * - ``make gate-checks``, idle cycles
+     - PASS, 18,645
+     - PASS, 21,547
+     - PASS, 21,547
+   * - ``make four-state``, checked cycles
+     - PASS, 2,873
+     - PASS, 2,873
+     - PASS, 2,873
+
+Each of these faults, put by hand into a copy of the sources, fails ``make
+gate-checks``. The first two are revision 4 faults and fail all twelve runs.
+The third is made in a copy of revision 3, whose checker binds only
+``ICGx1_ASAP7_75t_R``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - gate check that fails
+   * - enable of ``u_window_gate`` stuck at 1
+     - ``window clock gate opened while the unit was idle``
+   * - enable of ``u_control_gate`` stuck at 1
+     - ``register clock gate opened without a register write``
+   * - ``clock_gate`` built on ``ICGx2_ASAP7_75t_R``
+     - ``no idle check is bound to ICGx2_ASAP7_75t_R`` (before the build)
+
 Model checks
 ------------
 

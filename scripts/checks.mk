@@ -4,14 +4,22 @@
 LAYOUT_DIR ?= build/layout
 CHECK_THREADS := 4
 BENCH_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN_JSON) 2>/dev/null)
+CHECK_OUT ?= build/checks
+
+# The gate checks and the four-state bench come from the folder of the revision's bench files
+# (tb for revision 1, the patched copy for later revisions).
+CHECK_BENCH_DIR := $(patsubst %/,%,$(sort $(dir $(BENCH_FILES))))
 
 .PHONY: four-state gate-checks scan-shift idle-power clock-report
 
 four-state:
-	SIM_RUN='$(SIM_RUN)' scripts/four_state.sh $(RTL_FILES)
+	@test $(words $(CHECK_BENCH_DIR)) -eq 1 || { echo "four-state: no single bench folder in $(DESIGN_JSON)"; echo FAIL; exit 1; }
+	SIM_RUN='$(SIM_RUN)' CHECK_OUT=$(CHECK_OUT) BENCH_DIR=$(CHECK_BENCH_DIR) scripts/four_state.sh $(RTL_FILES)
 
 gate-checks:
-	SIM_BUILD='$(SIM_BUILD)' DESIGN_JSON=$(DESIGN_JSON) $(if $(CLOCK_PERIOD_NS),CLOCK_PERIOD_NS=$(CLOCK_PERIOD_NS)) scripts/gate_checks.sh
+	@test $(words $(CHECK_BENCH_DIR)) -eq 1 || { echo "gate-checks: no single bench folder in $(DESIGN_JSON)"; echo FAIL; exit 1; }
+	SIM_BUILD='$(SIM_BUILD)' DESIGN_JSON=$(DESIGN_JSON) CHECK_OUT=$(CHECK_OUT) BENCH_DIR=$(CHECK_BENCH_DIR) \
+	    $(if $(CLOCK_PERIOD_NS),CLOCK_PERIOD_NS=$(CLOCK_PERIOD_NS)) scripts/gate_checks.sh
 
 scan-shift:
 	SIM_RUN='$(SIM_RUN)' python3 -B scripts/scan_shift.py --netlist $(LAYOUT_DIR)/$(TOP).v \

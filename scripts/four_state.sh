@@ -1,8 +1,9 @@
 #!/bin/bash
 set -uo pipefail
 
-out=build/checks/four_state
+out=${CHECK_OUT:-build/checks}/four_state
 top=four_state_tb
+bench=${BENCH_DIR:-tb}/$top.sv
 kit_cells=${FLOW_HOME:-}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 time_limit=900
 
@@ -15,7 +16,7 @@ fail() {
 # INPUTS
 [ $# -gt 0 ] || fail "no RTL files given"
 [ -n "${SIM_RUN:-}" ] || fail "SIM_RUN is not set"
-for file in "$@" models/fakeregfile_128x64.v models/fakeregfile_64x64.v tb/$top.sv "$kit_cells"; do
+for file in "$@" models/fakeregfile_128x64.v models/fakeregfile_64x64.v "$bench" "$kit_cells"; do
     [ -f "$file" ] || fail "missing $file"
 done
 
@@ -24,7 +25,7 @@ done
 # SIM_RUN holds @TOP@ and @FILES@ in place of the bench and the file list.
 mkdir -p $out
 rm -f $out/sim.log
-printf '%s\n' "$@" models/fakeregfile_128x64.v models/fakeregfile_64x64.v "$kit_cells" tb/$top.sv \
+printf '%s\n' "$@" models/fakeregfile_128x64.v models/fakeregfile_64x64.v "$kit_cells" "$bench" \
     > $out/files.f
 command=${SIM_RUN//@TOP@/$top}
 command=${command//@FILES@/$out/files.f}

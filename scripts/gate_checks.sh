@@ -1,7 +1,7 @@
 #!/bin/bash
 set -uo pipefail
 
-out=build/checks/gate_checks
+out=${CHECK_OUT:-build/checks}/gate_checks
 top=binnacle_dtu_tb
 kit_cells=${FLOW_HOME:-}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 period_ns=${CLOCK_PERIOD_NS:-0.9259}
@@ -20,18 +20,36 @@ mapfile -t rtl < <(python3 -c 'import json, sys; print("\n".join(json.load(open(
 mapfile -t bench < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design")
 mapfile -t runs < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design")
 [ ${#rtl[@]} -gt 0 ] && [ ${#bench[@]} -gt 0 ] && [ ${#runs[@]} -gt 0 ] || fail "$design lists no RTL, bench or runs"
-for file in "${rtl[@]}" "${bench[@]}" models/fakeregfile_128x64.v models/fakeregfile_64x64.v tb/dtu_gate_checks.sv \
+
+# The checker comes from the revision's own bench folder, so that a patched copy can extend it.
+if [ -z "${BENCH_DIR:-}" ]; then
+    folders=$(printf '%s\n' "${bench[@]}" | xargs -n 1 dirname | sort -u)
+    [ $(echo "$folders" | wc -l) -eq 1 ] || fail "the bench files of $design lie in more than one folder"
+    BENCH_DIR=$folders
+fi
+checker=$BENCH_DIR/dtu_gate_checks.sv
+
+for file in "${rtl[@]}" "${bench[@]}" models/fakeregfile_128x64.v models/fakeregfile_64x64.v "$checker" \
     "$kit_cells"; do
     [ -f "$file" ] || fail "missing $file"
 done
 
+# CLOCK GATE CELLS
+# A gate of a cell type without a bound checker would pass unseen, so every type that the RTL
+# instantiates must be bound.
+mapfile -t gate_cells < <(grep -ohE '^[[:space:]]*ICG[A-Za-z0-9_]+' "${rtl[@]}" | tr -d '[:space:]' | sort -u)
+[ ${#gate_cells[@]} -gt 0 ] || fail "the RTL instantiates no clock gate cell"
+for cell in "${gate_cells[@]}"; do
+    grep -qE "^bind $cell dtu_gate_idle_check " "$checker" || fail "no idle check is bound to $cell in $checker"
+done
+
 # BUILD
 # The main bench with the gate checks bound into the macros and clock gate cells. The kit's
-# model stands in for the clock gate cell.
+# model stands in for the clock gate cells.
 rm -rf $out
 mkdir -p $out
 printf '%s\n' "${rtl[@]}" models/fakeregfile_128x64.v models/fakeregfile_64x64.v "$kit_cells" "${bench[@]}" \
-    tb/dtu_gate_checks.sv > $out/files.f
+    "$checker" > $out/files.f
 command=${SIM_BUILD//@DIR@/$out/obj}
 command=${command//@PROGRAM@/gate_bench}
 command=${command//@FILES@/$out/files.f}

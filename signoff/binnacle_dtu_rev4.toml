@@ -49,3 +49,13 @@ max = 0.8889
 [[goal]]
 figure = "power_mw"
 max = 65.0
+
+# OWN CHECKS SEEN TO FAIL
+# The window gate stands above the window's formerly free-running registers. Stuck open it changes
+# no port, so only the gate checks see it.
+[[fault]]
+name = "gate_window_enable_stuck"
+build = '''sed -i "/clock_gate u_window_gate/,/);/s/[.]enable\( *\)([^)]*)/.enable\1(1'b1)/" build/rev4/src/rtl/dtu_window.sv'''
+command = "make gate-checks DESIGN_JSON=rev4/design.json CLOCK_PERIOD_NS=0.8889"
+says = "window clock gate opened while the unit was idle"
+needs = ["build/rev4/src/rtl/dtu_window.sv", "build/rev4/src/tb/dtu_gate_checks.sv"]
