@@ -10,6 +10,9 @@ CHECK_OUT ?= build/checks
 # (tb for revision 1, the patched copy for later revisions).
 CHECK_BENCH_DIR := $(patsubst %/,%,$(sort $(dir $(BENCH_FILES))))
 
+# Checkers that a revision binds into its own RTL lie in bench/ beside its design description.
+GATE_CHECKERS := $(sort $(wildcard $(dir $(DESIGN_JSON))bench/*.sv))
+
 .PHONY: four-state gate-checks scan-shift idle-power clock-report
 
 four-state:
@@ -19,6 +22,7 @@ four-state:
 gate-checks:
 	@test $(words $(CHECK_BENCH_DIR)) -eq 1 || { echo "gate-checks: no single bench folder in $(DESIGN_JSON)"; echo FAIL; exit 1; }
 	SIM_BUILD='$(SIM_BUILD)' DESIGN_JSON=$(DESIGN_JSON) CHECK_OUT=$(CHECK_OUT) BENCH_DIR=$(CHECK_BENCH_DIR) \
+	    GATE_CHECKERS='$(GATE_CHECKERS)' \
 	    $(if $(CLOCK_PERIOD_NS),CLOCK_PERIOD_NS=$(CLOCK_PERIOD_NS)) scripts/gate_checks.sh
 
 scan-shift:

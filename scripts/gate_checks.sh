@@ -29,8 +29,11 @@ if [ -z "${BENCH_DIR:-}" ]; then
 fi
 checker=$BENCH_DIR/dtu_gate_checks.sv
 
+# A revision may add checkers bound into its own RTL, which the sign-off bench cannot hold.
+read -r -a extra_checkers <<< "${GATE_CHECKERS:-}"
+
 for file in "${rtl[@]}" "${bench[@]}" models/fakeregfile_128x64.v models/fakeregfile_64x64.v "$checker" \
-    "$kit_cells"; do
+    "${extra_checkers[@]}" "$kit_cells"; do
     [ -f "$file" ] || fail "missing $file"
 done
 
@@ -49,7 +52,7 @@ done
 rm -rf $out
 mkdir -p $out
 printf '%s\n' "${rtl[@]}" models/fakeregfile_128x64.v models/fakeregfile_64x64.v "$kit_cells" "${bench[@]}" \
-    "$checker" > $out/files.f
+    "$checker" "${extra_checkers[@]}" > $out/files.f
 command=${SIM_BUILD//@DIR@/$out/obj}
 command=${command//@PROGRAM@/gate_bench}
 command=${command//@FILES@/$out/files.f}
