@@ -261,7 +261,9 @@ A bank is read whenever its candidate slot (head or head+1) is held and the
 core's allowance is not zero, whether or not the record is issued. This keeps
 the credit decision off the enable of the macros' read clock gates. The read
 addresses are the registered head rows, chosen at the end of each cycle from
-the candidates for advances of 0, 1 and 2.
+the candidates for advances of 0, 1 and 2. Revision 4 reads a bank again only
+when its row or its slot has changed since the last read ("Revision 4 clock
+gating").
 
 Release
 ~~~~~~~
@@ -940,6 +942,63 @@ the two slot states alone, and ``STATUS.idle`` does not count marks.
 Idle standard-cell power, with the unit enabled, must be at most 15% of
 the full-load standard-cell power, both taken at the same corner and clock,
 full load being the activity of the sustained workload run.
+
+Revision 4 clock gating
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision 4 keeps revision 3's function and moves most of the free-running
+flip-flops behind gates, because in revision 3 they and the tree that feeds
+them drew 1.38 mW of the 2.27 mW that the unit takes in idle (run P1,
+``runs/p1_power_breakdown.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - enable
+     - gate
+   * - each window's head, keys, C4 lane fields, counters, flush and
+       synchronization state, bank buffer and late flags, checkpoint queue
+       (178 flip-flops a window)
+     - activity of the window, registered, and one cycle after it
+     - ``u_window_gate``, root gate
+   * - ``CTRL.ENABLE``, the restart pulse, ``TIMEOUT``, ``ATB_ID``, the range
+       ``EN`` bits
+     - ``rst_n`` low, a register write or a restart
+     - ``u_control_gate``, root gate
+
+The window's activity is the OR of terms that are all flip-flop outputs: the
+core reset, a restart, a valid access in C1, any slot not empty, a full bank
+buffer or late register, a drop count not zero, overrun, a pending or requested
+synchronization record, a flush starting, counting down or holding its key, a
+valid checkpoint entry, a release tick with a newer key to push, and a valid
+record in C4. In each state outside these no register under the gate changes.
+The gate stays open for one more cycle after the activity ends, so that the
+registers that only follow a change (the C4 fields, the lane valids and the
+drop counts) take their last value. That needs one new flip-flop on the free
+clock a window. No term comes from the head loop or from a port, because the
+gate stands among the root gates and sees the clock 150 to 250 ps before the
+registers.
+
+The checkpoint keys shift at a tick only when the pushed entry or an entry
+already queued is valid. Revision 3 also shifted keys into a queue of invalid
+entries. A key is only ever read together with its valid bit, and the valid
+bits shift as before, so the release target and every port are unchanged.
+
+A window bank is read once for each record. A held slot that waits at the
+same row (for credit, for the slot before it, or behind a synchronization,
+late or overflow record) is not read again, since a held slot is never written
+and the macro's output still holds its record. A flag a bank, registered at
+the end of each cycle, marks that the bank's row stays and its slot stays
+held, and it masks the read enable, so only one gate with a registered input
+lies in front of the macro's read clock gate. In the RTL run of the workload this removes
+5,312 of the 13,430 read pulses of the eight window macros.
+
+What stays on the free clock in revision 4: both reset synchronizers, the
+register port's handshake synchronizers and its ``clk``-side start, the release
+timer, whose ticks would move if it stopped, the credit pool, the packer and
+FIFO pointers, the compressor and ATB control flags, and the new activity
+flip-flop of each window.
 
 Scan
 ----

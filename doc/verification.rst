@@ -298,6 +298,42 @@ The third is made in a copy of revision 3, whose checker binds only
    * - ``clock_gate`` built on ``ICGx2_ASAP7_75t_R``
      - ``no idle check is bound to ICGx2_ASAP7_75t_R`` (before the build)
 
+Bound hold checkers
+~~~~~~~~~~~~~~~~~~~
+
+Each register under ``u_window_gate`` and ``u_control_gate`` has its revision 3
+next state as a named signal. ``rev4/bench/gate_hold_assertions.sv`` asserts on
+every edge of the free clock that a register whose gate is closed would keep
+its value, and ``rev4/bench/bank_reread_assertions.sv`` that a skipped bank read
+leaves the macro output equal to the row that the read would return. Sign-off's
+design check refuses a bench that binds into the design, so these files are
+not in ``rev4/design.json``. ``make gate-checks`` compiles every file in the
+``bench`` folder beside the design description into the gate-check bench,
+which runs all twelve runs on the RTL. Removing ``|c4_valid`` from the window
+gate's enable fails all twelve runs (``u_lane_valid_hold``).
+
+Some enable terms are implied by others in every run (``buffer_full``,
+``overrun``, ``flush_valid``, the valid checkpoints and the tick term), and two
+are needed only when a late or synchronization record waits for credit in an
+otherwise empty window, which no run builds (``late_full``,
+``sync_pending``). Removing any of them fails no run.
+
+Mutants of revision 4
+~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/binnacle_dtu_rev4.toml --only lock,design,bench,mutants``
+caught 26 of 30 and 20 of 20 in control logic, at commit 120f2b3. Three
+survivors are those of revisions 1 to 3: the two gate mutants that the gate
+checks catch and the checkpoint bit that cannot reach an output. The fourth
+is new, because the window's key registers now have a named next state and
+the draw takes its mutants from that text. Bit 3 of
+``(|active) ? newer_key : last_key`` stuck at 1 changes ``last_key`` only while
+the head is not valid and no access arrives. The first access loads
+``last_key`` from the accesses alone (``newer_key`` does not read
+``last_key``), in the cycle in which the head becomes valid, and ``last_key``
+is read only while the head is valid. The mutant therefore cannot reach an
+output, by this reasoning. Sign-off's proof did not decide it within its time.
+
 Model checks
 ------------
 
