@@ -137,18 +137,40 @@ ci-floorplan: $(LAYOUT_DIR)/5_place.odb
 
 # FULL SIGN-OFF
 # Every check runs even after a failure, so that one run lists all the open work. The own checks
-# name no built file, so they never rebuild the layout under themselves.
+# name no built file, so they never rebuild the layout under themselves. Each revision's own checks
+# write to a folder of their own, so that SIGNOFF_JOBS=2 can judge two revisions side by side.
+SIGNOFF_JOBS ?= 1
+SIGNOFF_REVISIONS := rev1 rev2 rev3 rev4
+
 signoff: synth layout layout-handoff eco eco-handoff rev3-synth rev3 rev3-handoff rev4-handoff
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) $(addprefix signoff-,$(SIGNOFF_REVISIONS))
+
+.PHONY: $(addprefix signoff-,$(SIGNOFF_REVISIONS))
+
+signoff-rev1:
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	$(MAKE) --no-print-directory -k own-checks CHECK_OUT=build/checks/rev1 || status=1; \
+	exit $$status
+
+signoff-rev2:
+	@status=0; \
 	$(SIGNOFF) run $(CONFIG_REV2) $(SIGNOFF_ARGS) --out build/signoff/$(TOP)_rev2 || status=1; \
-	$(MAKE) --no-print-directory -k own-checks LAYOUT_DIR=$(ECO_DIR) CLOCK_PERIOD_NS=$(ECO_PERIOD_NS) || status=1; \
+	$(MAKE) --no-print-directory -k own-checks LAYOUT_DIR=$(ECO_DIR) CLOCK_PERIOD_NS=$(ECO_PERIOD_NS) \
+	    CHECK_OUT=build/checks/rev2 || status=1; \
+	exit $$status
+
+signoff-rev3:
+	@status=0; \
 	$(SIGNOFF) run $(CONFIG_REV3) $(SIGNOFF_ARGS) --out build/signoff/$(TOP)_rev3 || status=1; \
 	$(MAKE) --no-print-directory -k own-checks LAYOUT_DIR=$(REV3_ECO_DIR) CLOCK_PERIOD_NS=$(ECO_PERIOD_NS) \
-	    DESIGN_JSON=eco/rev3/design.json || status=1; \
+	    DESIGN_JSON=eco/rev3/design.json CHECK_OUT=build/checks/rev3 || status=1; \
+	exit $$status
+
+signoff-rev4:
+	@status=0; \
 	$(SIGNOFF) run $(CONFIG_REV4) $(SIGNOFF_ARGS) --out build/signoff/$(TOP)_rev4 || status=1; \
-	$(MAKE) --no-print-directory rev4-checks || status=1; \
+	$(MAKE) --no-print-directory rev4-checks CHECK_OUT=build/checks/rev4 || status=1; \
 	exit $$status
 
 own-checks: $(OWN_CHECKS)

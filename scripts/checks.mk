@@ -26,22 +26,22 @@ gate-checks:
 	    $(if $(CLOCK_PERIOD_NS),CLOCK_PERIOD_NS=$(CLOCK_PERIOD_NS)) scripts/gate_checks.sh
 
 scan-shift:
-	SIM_RUN='$(SIM_RUN)' python3 -B scripts/scan_shift.py --netlist $(LAYOUT_DIR)/$(TOP).v \
+	SIM_RUN='$(SIM_RUN)' python3 -B scripts/scan_shift.py --out $(CHECK_OUT)/scan_shift --netlist $(LAYOUT_DIR)/$(TOP).v \
 	    --chains $(LAYOUT_DIR)/scan_chains.txt
 
 idle-power:
-	SIM_RUN='$(SIM_RUN)' python3 -B scripts/idle_power.py --netlist $(LAYOUT_DIR)/$(TOP).v \
+	SIM_RUN='$(SIM_RUN)' python3 -B scripts/idle_power.py --out $(CHECK_OUT)/idle_power --netlist $(LAYOUT_DIR)/$(TOP).v \
 	    --def $(LAYOUT_DIR)/$(TOP).def --timer $(PNR) --threads $(CHECK_THREADS) \
 	    $(if $(CLOCK_PERIOD_NS),--period-ns $(CLOCK_PERIOD_NS)) $(BENCH_FILES)
 
 clock-report:
-	@mkdir -p build/checks
+	@mkdir -p $(CHECK_OUT)
 	@status=0; \
 	for corner in slow typical fast; do \
-	    log=build/checks/clock_report_$$corner.log; \
-	    CLOCK_CORNER=$$corner LAYOUT_DIR=$(LAYOUT_DIR) $(PNR) -exit -no_splash -threads $(CHECK_THREADS) \
+	    log=$(CHECK_OUT)/clock_report_$$corner.log; \
+	    CLOCK_CORNER=$$corner CLOCK_REPORT_DIR=$(CHECK_OUT)/clock_report LAYOUT_DIR=$(LAYOUT_DIR) $(PNR) -exit -no_splash -threads $(CHECK_THREADS) \
 	        scripts/clock_report.tcl > $$log 2>&1 || status=1; \
 	    grep -E '^(FIGURE|PASS|FAIL|clock-report)' $$log; \
 	    [ "$$(tail -1 $$log)" = PASS ] || status=1; \
 	done; \
-	if [ $$status -ne 0 ]; then echo "clock-report: no pass, see build/checks/clock_report_*.log"; exit 1; fi
+	if [ $$status -ne 0 ]; then echo "clock-report: no pass, see $(CHECK_OUT)/clock_report_*.log"; exit 1; fi

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] .. flow settings.tcl]
 set def_file $layout_dir/$design.def
-set report_dir build/checks/clock_report
+set report_dir [expr {[info exists ::env(CLOCK_REPORT_DIR)] ? $::env(CLOCK_REPORT_DIR) : "build/checks/clock_report"}]
 # One corner a session, because a pin's arrival properties take the worst of every corner loaded.
 set scene $::env(CLOCK_CORNER)
 set process [dict get {slow SS typical TT fast FF} $scene]

@@ -56,6 +56,6 @@ max = 65.0
 [[fault]]
 name = "gate_window_enable_stuck"
 build = '''sed -i "/clock_gate u_window_gate/,/);/s/[.]enable\( *\)([^)]*)/.enable\1(1'b1)/" build/rev4/src/rtl/dtu_window.sv'''
-command = "make gate-checks DESIGN_JSON=rev4/design.json CLOCK_PERIOD_NS=0.8889"
+command = "make gate-checks DESIGN_JSON=rev4/design.json CLOCK_PERIOD_NS=0.8889 CHECK_OUT=build/checks/rev4-fault"
 says = "window clock gate opened while the unit was idle"
 needs = ["build/rev4/src/rtl/dtu_window.sv", "build/rev4/src/tb/dtu_gate_checks.sv"]
