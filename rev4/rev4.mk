@@ -52,15 +52,16 @@ $(REV4_SYNTH_DIR)/counts.txt: $(REV4_SYNTH_DIR)/$(TOP).v scripts/cell_counts.py
 	tail -2 $@
 
 # LAYOUT
-# The stages of flow/ run in a folder of their own, with the settings and the clock structure
-# scripts of rev4/flow in place of the released ones.
+# The stages of flow/ run in a folder of their own, with the settings, outline, pins and clock
+# structure scripts of rev4/flow in place of the released ones. The outline and pins are read from
+# revision 3's layout, which revision 4 replaces.
 REV4_LAYOUT_DIR := $(REV4_DIR)/layout
 REV4_HANDOFF_DIR ?= build/handoff/rev4
 include rev4/flow/layout.mk
 
 rev4: rev4-layout
 
-rev4-layout: $(REV4_SYNTH_DIR)/$(TOP).v $(REV4_SDC)
+rev4-layout: $(REV4_SYNTH_DIR)/$(TOP).v $(REV4_SDC) $(REV4_OUTLINE_DEF)
 	@$(MAKE) --no-print-directory layout $(REV4_LAYOUT_VARS)
 
 rev4-handoff: rev4-layout
