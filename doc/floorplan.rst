@@ -538,3 +538,89 @@ from west to east.
 Each gap exchanges its buses with the middle band through its open side. At
 the gap's edge with the middle band (y 96.00 for core 0, y 33.60 for core 1),
 188 and 167 nets cross on M3, 153 and 151 on M5, and 68 and 75 on M7.
+
+Revision 4
+----------
+
+Revision 4 is laid out anew from its own synthesis at 888.9 ps by the stages
+above, with four scripts of its own in ``rev4/flow``. It replaces revision 3 in
+the chip, so the die and every signal pin are read from revision 3's routed
+layout (``rev4/flow/floorplan.tcl`` and ``rev4/flow/pins.tcl``). The pin placer
+would have moved 760 of the 785 pins for the new netlist, and the cell area of
+the new gates would have widened the core by 1.7 um. The macro script places
+the ten macros where revision 3 has them, since no line of the power breakdown
+calls for a move (run P1). The routed layout keeps the outline, pins, pin
+shapes and pin order of revision 3, which sign-off's ``frozen`` check compares.
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+Revision 3's clock reached its registers 408.7 ps after the clock pin at SS,
+44 % of the period, and 6,155 of its 8,038 hold buffers protected scan inputs
+(run P1). Both had a cause in the layout.
+
+- The chains were stitched by location only, so that neighbours on a chain sat
+  behind different clock gates whose arrivals differ by 30 to 40 ps at FF. In
+  shift mode every gate is open, and nearly every shift hop needed a hold
+  buffer. ``rev4/flow/scan_order.tcl`` stitches the seven ``clk`` chains again
+  before the tree: the flip-flops of one clock group follow each other, the
+  groups follow in 20 um stripes by their centres, and each group is walked in
+  5 um rows. Chain lengths stay within one flip-flop of each other.
+- The tree used RVT buffers, with the clock wires estimated on M5. The gated
+  subtrees start at the root gates in the middle cluster and span the die, so
+  their depth sets the insertion delay. SLVT buffers of the same sizes take
+  about 60 ps off it, and leaf clusters of 60 um in place of 40 um take about a
+  tenth of the buffers away.
+
+We kept the middle cluster of root gates. Placing each root gate beside its own
+sinks saved about 14 % of the tree's wire but added about 30 ps of insertion
+and more buffers, and it would have moved the trunk that toggles in idle out
+to 161 gate sites. These are tree-stage trials on one placement, measured at
+the register clock pins at SS with derates off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - mean, ps
+     - min to max, ps
+     - clock buffers
+     - tree wire, um
+   * - LVT, gates in the middle cluster
+     - 372.2
+     - 360.9 to 388.2
+     - 1,422
+     - 56,353
+   * - LVT, root gates beside their sinks
+     - 402.2
+     - 392.7 to 410.1
+     - 1,453
+     - 46,582
+   * - SLVT, middle cluster
+     - 309.9
+     - 293.5 to 324.4
+     - 1,345
+     - 55,369
+   * - SLVT, middle cluster, 60 um leaf clusters
+     - 304.0
+     - 290.8 to 315.7
+     - 1,206
+     - 53,850
+   * - SLVT, beside their sinks, 60 um leaf clusters
+     - 334.6
+     - 326.2 to 344.1
+     - 1,340
+     - 46,343
+
+The hold repair at global route padded every endpoint that met hold by less
+than the 10 ps margin, which added about 1,000 buffers to the tree stage's.
+The tree stage already repairs to that margin, and the extracted hold slack at
+FF came out no worse than the estimate on the global routes, so the
+route-stage margin is set just below zero. That step then adds a handful of
+buffers and still mends every real miss.
+
+Two further trials were taken out again: clocking the C0 port registers one
+buffer early moved the hold buffers from the port paths to the C0 to C1 paths
+(1,062 in all at the tree stage), and hanging each macro write clock on the
+first buffer after its gate still left 509 buffers on the write data pins,
+which need about 50 ps of hold.

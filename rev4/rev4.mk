@@ -71,3 +71,25 @@ rev4-handoff: rev4-layout
 rev4-checks:
 	@$(MAKE) --no-print-directory -k own-checks LAYOUT_DIR=$(REV4_LAYOUT_DIR) CLOCK_PERIOD_NS=$(REV4_PERIOD_NS) \
 	    DESIGN_JSON=$(REV4_JSON)
+
+# GATING SLACK
+# The setup check at SS of every clock gate's enable, after the tree on placement parasitics and
+# after routing on the extracted wires. The gates new in revision 4 must be found and met.
+REV4_NEW_GATES := g_window?0?.u_window.u_window_gate.u_cell g_window?1?.u_window.u_window_gate.u_cell \
+    u_registers.u_control_gate.u_cell
+
+.PHONY: rev4-gating-slack
+
+rev4-gating-slack:
+	@mkdir -p $(REV4_LAYOUT_DIR)/reports
+	@status=0; \
+	for stage in 6_cts 8_finish; do \
+	    spef=; [ $$stage = 8_finish ] && spef=GATING_SPEF=$(REV4_LAYOUT_DIR)/$(TOP).spef; \
+	    env LAYOUT_DIR=$(REV4_LAYOUT_DIR) LAYOUT_SDC=$(REV4_SDC) LAYOUT_HOOKS=rev4/flow/settings.tcl \
+	        GATING_STAGE=$$stage GATING_NEW='$(REV4_NEW_GATES)' $$spef \
+	        $(PNR) -exit -no_splash -threads 4 scripts/gating_slack.tcl > $(REV4_LAYOUT_DIR)/reports/gating_$$stage.txt 2>&1 \
+	        || status=1; \
+	    echo "gating slack after $$stage:"; \
+	    grep -E '^(NEW|GATES|PASS|FAIL|gating)' $(REV4_LAYOUT_DIR)/reports/gating_$$stage.txt; \
+	done; \
+	exit $$status
