@@ -23,6 +23,9 @@ faults found in one reading of the plan for that ECO, across the requirements,
 the released design and the plan. Each was fixed in the plan before the work
 started.
 
+Rows P1 to P5 come from one reading of the power recovery plan of revision 4,
+across its parts, before the work started. Each was fixed in the plan.
+
 The last column names the test or run that covers each row, and runs that do
 not exist yet are marked planned. The testbench's twelve runs (``workload``,
 ``latency``, ``out_of_order``, ``same_parity``, ``overrun``, ``filter``,
@@ -400,3 +403,61 @@ also runs alone with its own ``+test=`` name.
        layers M8 and M9, the grid is held by ``grid`` and ``ir``, and the goal
        counts added, removed and moved cells against 1 %
      - revision 3 ``frozen`` and ``goals``
+   * - P1
+     - A parent gate over a leaf-gated group sees the clock 150 to 250 ps
+       early. The window's macro read enable comes from the head loop and the
+       credit pool, already revision 3's worst path, so its gating check fails
+       at SS; a registered parent over the C0 port registers has nothing
+       earlier than ``accN_valid``, so a lone access is never loaded.
+     - high
+     - leaf-gated groups get no parent gate. Revision 4's two new gates take
+       their enables from flip-flops only (window activity; write, restart and
+       reset), and the gate placement keeps its stop on a non-leaf gate with a
+       port enable
+     - ``make rev4-gating-slack``: window gates +56.9 and +51.8 ps, control
+       gate +214.8 ps at SS after the tree (run P2); ``+test=latency`` 13
+       cycles; ``make gate-checks`` on revision 4
+   * - P2
+     - A unit-level gate over the register port stops the ``clk``-side
+       request synchronizer, so the STATUS read after an idle window gets no
+       ``reg_ack``. An activity enable on the credit pool drops its reset term,
+       and a flush of an idle window must move the head with nothing held.
+     - high
+     - the synchronizers, the register port's start and the credit pool stay
+       on the free clock. The window gate's enable holds the reset, restart,
+       flush (start, count-down, key) and synchronization terms, and the
+       control gate's the reset and restart
+     - final STATUS reads of ``+test=workload``, ``+test=resets`` and
+       ``+test=flush_sync`` on the RTL (``bench``) and on both netlists
+       (``gatesim``) of revision 4's sign-off; bound hold checkers in
+       ``make gate-checks``; ``make four-state``
+   * - P3
+     - The gate checks and the four-state bench came from ``tb/`` of the
+       checkout, so a revision's patched copy could never extend them. The
+       released checker binds one clock gate cell and exempts two groups.
+     - medium
+     - both come from the folder of the revision's bench files; revision 4's
+       checker binds every clock gate cell of the kit model and checks the new
+       gates, and the check fails on a cell type without a checker. Revision
+       4 plants the window gate's enable stuck open as a ``[[fault]]``
+     - ``make gate-checks`` on revisions 1, 3 and 4; revision 4's ``faults``
+   * - P4
+     - The insertion target named the clock report (earliest and latest
+       arrival, derates off), while the 408.7 ps baseline is sign-off's mean
+       at SS. The full-load target mixed the own check with sign-off's
+       ``power_mw``, whose standard-cell figures differ by about 0.3 mW.
+     - medium
+     - insertion judged by sign-off's ``clocks`` mean at SS, full-load power
+       by sign-off's ``power_mw`` alone (goal at most 65.0 mW); the own check
+       keeps the idle ratio
+     - revision 4's ``clocks`` and ``goals`` in run P2
+   * - P5
+     - The mutant bar is at its edge, and a parent enable that covers its
+       children changes no port when stuck open, so each such draw that the
+       quick proof does not set aside is a survivor.
+     - medium
+     - revision 4 has no parent gate. CI runs sign-off's ``mutants`` on
+       revision 4's RTL, and the bound hold checkers stand in revision 4's
+       own files
+     - ``make ci-rev4-bench``: 26 of 30 and 20 of 20 at commit 120f2b3
+       (``verification.rst``, "Mutants of revision 4")

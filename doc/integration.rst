@@ -14,7 +14,7 @@ Clocks
 
    * - clock
      - revision 1
-     - revision 2
+     - revisions 2 to 4
      - notes
    * - ``clk``
      - 1.08 GHz (925.9 ps)
@@ -164,38 +164,47 @@ with the ones it has just built.
      - revision 1
      - revision 2
      - revision 3
+     - revision 4
    * - LEF abstract
      - ``views/rev1/binnacle_dtu.lef``
      - ``views/rev2/binnacle_dtu.lef``
      - ``views/rev3/binnacle_dtu.lef``
+     - ``views/rev4/binnacle_dtu.lef``
    * - Liberty, SS (0.63 V, 100 C)
      - ``views/rev1/binnacle_dtu_slow.lib``
      - ``views/rev2/binnacle_dtu_slow.lib``
      - ``views/rev3/binnacle_dtu_slow.lib``
+     - ``views/rev4/binnacle_dtu_slow.lib``
    * - Liberty, FF
      - ``views/rev1/binnacle_dtu_fast.lib``
      - ``views/rev2/binnacle_dtu_fast.lib``
      - ``views/rev3/binnacle_dtu_fast.lib``
+     - ``views/rev4/binnacle_dtu_fast.lib``
    * - written from
      - ``build/layout/8_finish.odb``
      - ``build/eco/round_1.odb``
      - ``build/rev3/eco/round_1.odb``
+     - ``build/rev4/layout/8_finish.odb``
    * - ``clk`` in the timing models
      - 925.9 ps
+     - 888.9 ps
      - 888.9 ps
      - 888.9 ps
    * - constraints of the timing models
      - ``constraints/func.sdc`` without its ``set_driving_cell`` line
      - the same, read after ``set clk_period 888.9``
      - as revision 2
+     - as revision 2
    * - make target
      - ``make layout-handoff``
      - ``make eco-handoff``
      - ``make rev3-handoff``
+     - ``make rev4-handoff``
    * - all views gathered in
      - ``build/handoff/rev1``
      - ``build/handoff/rev2``
      - ``build/handoff/rev3``
+     - ``build/handoff/rev4``
 
 ``make views`` copies the LEF and Liberty of every revision into ``views/``.
 The gathered folders also hold the GDS (kit cells and macros merged), the
@@ -230,6 +239,23 @@ netlist holds 280 more cells than revision 2's (the patch logic of both
 windows and the buffers that read its registers). Its 280 new nets and the 100
 nets whose pins changed were routed, and its SPEF and timing models come from
 its own extraction.
+
+Revision 4 has revision 3's function, ports, registers and port budgets, and
+is laid out anew from its own synthesis for lower power. Its outline, pins,
+pin shapes and pin order are read from revision 3's layout, and the macros
+stand where they stood, so its LEF equals revision 3's apart from the first
+line, and it swaps in for revision 3 without a floorplan change. The grid is
+built by the same script and the M8 and M9 straps of the chip meet it as
+before. Its clock reaches the registers earlier: the clock-tree paths of the
+timing models (``min_clock_tree_path`` and ``max_clock_tree_path`` of ``clk``
+at the smallest input transition) are 191.0 and 238.0 ps at SS and 122.0 and
+148.6 ps at FF, against 311.0 and 374.5 ps and 169.7 and 205.4 ps for revision
+3, and those of ``reg_clk`` 91.2 and 103.3 ps at SS against 163.2 and 179.0
+ps. The chip's clock tree must balance the block's ``clk`` and ``reg_clk``
+pins to these figures, which means about 130 ps more delay in front of the
+``clk`` pin at SS than revision 3 took, or the block's registers clock that
+much earlier than their neighbours. The clock-to-output arcs are shorter by
+about the same amount (``atb_valid`` 348.8 against 521.7 ps at SS).
 
 Sign-off status
 ---------------

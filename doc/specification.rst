@@ -1290,6 +1290,21 @@ one-cycle head advance, which is extracted anew after the incremental route,
 and every timing round, SPEF and hand-off view of revision 3 comes from revision
 3's own extraction.
 
+Revision 4 has revision 3's function at 888.9 ps and draws less power. It is
+synthesized from its own RTL and laid out anew, and it replaces revision 3 in
+the chip without a floorplan change.
+
+- Kept from revision 3: the ports and registers as ``interface.rst`` states
+  them, the cycle behaviour at every port, the outline, the pins with their
+  shapes and order, the macro places and the power grid's script.
+- Changed: clock gates over the window registers and the control registers,
+  one macro read a record ("Revision 4 clock gating"), the scan order and the
+  clock tree (``floorplan.rst``, "Revision 4").
+- Limits: every mission limit as for revision 3, met from placement on without
+  a timing ECO, with idle power at most 10 % of full load, sign-off's full-load
+  power at most 65.0 mW and a mean clock insertion delay at SS of at most
+  300 ps.
+
 Erratum of revisions 1 and 2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1350,7 +1365,14 @@ Known weaknesses
   next slot keeps two slot-state gates open in idle (see "Clocking and clock
   gating"). Idle power then rises by those groups' clock power until an access
   fills the slot. No bench run reads ``STATUS`` in that state, and the gate
-  checks cannot tell it from a fault.
+  checks cannot tell it from a fault. In revision 4 the same state also holds the
+  window gate open, since a mark makes a slot occupied, so the window's 178
+  formerly free-running registers are clocked there as in revision 3.
+- Two terms of revision 4's window gate enable, a full late register and a
+  pending synchronization record, are needed only when such a record waits for
+  credit in an otherwise empty window. No bench run builds that state, so
+  removing either term fails no run (``verification.rst``, "Bound hold
+  checkers").
 - A buffered record whose key the head has passed is sent as a late record,
   although it can only repeat a key whose slot was taken. Dropping and
   counting it would describe the stream better.

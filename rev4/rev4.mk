@@ -68,9 +68,10 @@ rev4-handoff: rev4-layout
 	@VIEW_REVISION=4 $(MAKE) --no-print-directory layout-handoff $(REV4_LAYOUT_VARS) HANDOFF_DIR=$(REV4_HANDOFF_DIR)
 
 # OWN CHECKS
+# Idle power is held to 10 % of full load for revision 4, against 15 % for revisions 1 to 3.
 rev4-checks:
 	@$(MAKE) --no-print-directory -k own-checks LAYOUT_DIR=$(REV4_LAYOUT_DIR) CLOCK_PERIOD_NS=$(REV4_PERIOD_NS) \
-	    DESIGN_JSON=$(REV4_JSON)
+	    DESIGN_JSON=$(REV4_JSON) IDLE_LIMIT_PCT=10
 
 # GATING SLACK
 # The setup check at SS of every clock gate's enable, after the tree on placement parasitics and

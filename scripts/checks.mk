@@ -5,6 +5,7 @@ LAYOUT_DIR ?= build/layout
 CHECK_THREADS := 4
 BENCH_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN_JSON) 2>/dev/null)
 CHECK_OUT ?= build/checks
+IDLE_LIMIT_PCT ?= 15
 
 # The gate checks and the four-state bench come from the folder of the revision's bench files
 # (tb for revision 1, the patched copy for later revisions).
@@ -32,7 +33,7 @@ scan-shift:
 idle-power:
 	SIM_RUN='$(SIM_RUN)' python3 -B scripts/idle_power.py --out $(CHECK_OUT)/idle_power --netlist $(LAYOUT_DIR)/$(TOP).v \
 	    --def $(LAYOUT_DIR)/$(TOP).def --timer $(PNR) --threads $(CHECK_THREADS) \
-	    $(if $(CLOCK_PERIOD_NS),--period-ns $(CLOCK_PERIOD_NS)) $(BENCH_FILES)
+	    --limit-pct $(IDLE_LIMIT_PCT) $(if $(CLOCK_PERIOD_NS),--period-ns $(CLOCK_PERIOD_NS)) $(BENCH_FILES)
 
 clock-report:
 	@mkdir -p $(CHECK_OUT)

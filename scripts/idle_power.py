@@ -13,7 +13,6 @@ TOP = "binnacle_dtu"
 BENCH_TOP = "binnacle_dtu_tb"
 WRAPPER = "power_activity"
 WORKLOAD = "+test=workload"
-IDLE_LIMIT = 0.15
 MIN_ANNOTATED = 0.95
 SIM_TIME_LIMIT_S = 3 * 3600
 POWER_TIME_LIMIT_S = 3600
@@ -255,6 +254,7 @@ def main():
     parser.add_argument("--timer", default="openroad", help="the program that runs the power analysis")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--period-ns", type=float, help="core clock period of the workload, if not the SDC's default")
+    parser.add_argument("--limit-pct", type=float, default=15.0, help="idle power limit, percent of full load")
     parser.add_argument("bench", nargs="+", help="the bench's files, in compile order")
     args = parser.parse_args()
 
@@ -384,10 +384,11 @@ def run(args):
         raise CheckError("full-load power is not positive")
     ratio = idle / full
     print(f"FIGURE idle_ratio_pct {100 * ratio:.2f}")
-    print(f"idle-power: idle is {100 * ratio:.2f}% of full load, limit {100 * IDLE_LIMIT:.0f}%")
-    if ratio > IDLE_LIMIT:
+    limit = args.limit_pct / 100.0
+    print(f"idle-power: idle is {100 * ratio:.2f}% of full load, limit {args.limit_pct:g}%")
+    if ratio > limit:
         print("idle-power: idle power over the limit")
-    return ratio <= IDLE_LIMIT
+    return ratio <= limit
 
 
 if __name__ == "__main__":

@@ -59,3 +59,12 @@ build = '''sed -i "/clock_gate u_window_gate/,/);/s/[.]enable\( *\)([^)]*)/.enab
 command = "make gate-checks DESIGN_JSON=rev4/design.json CLOCK_PERIOD_NS=0.8889 CHECK_OUT=build/checks/rev4-fault"
 says = "window clock gate opened while the unit was idle"
 needs = ["build/rev4/src/rtl/dtu_window.sv", "build/rev4/src/tb/dtu_gate_checks.sv"]
+
+# The same two gates stuck open in the routed netlist raise idle power to about 12 % of full load,
+# over revision 4's limit of 10 %.
+[[fault]]
+name = "idle_window_gates_stuck_open"
+build = '''sed -i "/ICGx[0-9]*_ASAP7_75t_[A-Z]* .g_window.[01].[.]u_window[.]u_window_gate/,/;/s/[.]ENA([^)]*)/.ENA(1'b1)/" build/rev4/layout/binnacle_dtu.v'''
+command = "make idle-power LAYOUT_DIR=build/rev4/layout CLOCK_PERIOD_NS=0.8889 DESIGN_JSON=rev4/design.json IDLE_LIMIT_PCT=10 CHECK_OUT=build/checks/rev4-fault"
+says = "idle power over the limit"
+needs = ["build/rev4/layout/binnacle_dtu.v", "build/rev4/layout/binnacle_dtu.def", "build/rev4/src/tb/binnacle_dtu_tb.sv", "build/rev4/src/tb/dtu_tb_pkg.sv"]
