@@ -94,3 +94,11 @@ rev4-gating-slack:
 	    grep -E '^(NEW|GATES|PASS|FAIL|gating)' $(REV4_LAYOUT_DIR)/reports/gating_$$stage.txt; \
 	done; \
 	exit $$status
+
+# EQUIVALENCE
+# The routed netlist against revision 4's RTL, with revision 4's synthesis stages as hints.
+.PHONY: rev4-equivalence
+
+rev4-equivalence: RTL_FILES := $(REV4_RTL_FILES)
+rev4-equivalence:
+	$(call run_equivalence,$(REV4_DIR)/equivalence,$(REV4_LAYOUT_DIR)/$(TOP).v,$(REV4_SYNTH_DIR)/stages)
