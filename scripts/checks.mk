@@ -46,3 +46,14 @@ clock-report:
 	    [ "$$(tail -1 $$log)" = PASS ] || status=1; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "clock-report: no pass, see $(CHECK_OUT)/clock_report_*.log"; exit 1; fi
+
+# POWER BY CAUSE
+# A record, not a check: it splits the idle-power check's own windows by cause, and so runs after it.
+.PHONY: power-breakdown
+
+power-breakdown:
+	python3 -B scripts/power_breakdown.py --netlist $(LAYOUT_DIR)/$(TOP).v --def $(LAYOUT_DIR)/$(TOP).def \
+	    --spef $(CHECK_OUT)/idle_power/$(TOP).spef --full-saif $(CHECK_OUT)/idle_power/full.saif \
+	    --idle-saif $(CHECK_OUT)/idle_power/idle.saif --sim-log $(CHECK_OUT)/idle_power/sim.log \
+	    $(if $(CLOCK_PERIOD_NS),--period-ns $(CLOCK_PERIOD_NS)) $(if $(SIGNOFF_REPORT),--signoff-report $(SIGNOFF_REPORT)) \
+	    --timer $(PNR) --threads $(CHECK_THREADS) --out $(CHECK_OUT)/power_breakdown

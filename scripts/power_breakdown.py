@@ -518,7 +518,7 @@ def run(args):
     # The check's own script is written and read back, so that its corner and clock are taken over, not restated.
     reference_folder = os.path.join(args.out, "idle_power_script")
     os.makedirs(reference_folder, exist_ok=True)
-    reference = open(power_script(args, reference_folder, saif_files)).read()
+    reference = open(power_script(args, reference_folder, "full", args.full_saif)).read()
     corner = re.search(r"corner_libs (\w+)", reference)
     if not corner:
         raise CheckError("the idle-power script names no corner")
