@@ -113,3 +113,13 @@ detailed routing.
      - 0
      - 24,634, 53.0 % start, 58.4 % final
      - ``r2_release.rst``
+   * - P2
+     - revision 4, own synthesis at 888.9 ps (64,307 cells)
+     - routed, GDS, whole sign-off, SIGNOFF PASS
+     - +21.5 (sign-off)
+     - 0
+     - +6.3 (sign-off)
+     - 97
+     - 0
+     - 24,634, 56.7 % final
+     - ``p2_revision4.rst``

@@ -97,3 +97,35 @@ binnacle_dtu_rev3,setup_slack_ns,0.00724
 binnacle_dtu_rev3,synth_cells,63575
 binnacle_dtu_rev3,timed_endpoints,54676
 binnacle_dtu_rev3,wire_length_um,580986
+binnacle_dtu_rev4,bench_burst_drops,0
+binnacle_dtu_rev4,bench_burst_overflow_records,0
+binnacle_dtu_rev4,bench_cycles,6137
+binnacle_dtu_rev4,bench_drain_bytes_per_cycle,16
+binnacle_dtu_rev4,bench_empty_window_latency_cycles,13
+binnacle_dtu_rev4,bench_idle_end_ns,5605.1
+binnacle_dtu_rev4,bench_idle_start_ns,3753.3
+binnacle_dtu_rev4,bench_lone_access_latency_cycles,13
+binnacle_dtu_rev4,bench_long_packets_after_stall_drain_bytes_per_cycle,16
+binnacle_dtu_rev4,bench_long_packets_drain_bytes_per_cycle,16
+binnacle_dtu_rev4,bench_out_of_order_max_wait_cycles,189
+binnacle_dtu_rev4,bench_random_phase0_drops,103
+binnacle_dtu_rev4,bench_random_phase1_drops,305
+binnacle_dtu_rev4,bench_random_phase2_drops,3
+binnacle_dtu_rev4,bench_random_phase3_drops,5
+binnacle_dtu_rev4,bench_random_phase4_drops,0
+binnacle_dtu_rev4,bench_window_peak_slots,240
+binnacle_dtu_rev4,bench_workload_end_ns,3753.3
+binnacle_dtu_rev4,bench_workload_start_ns,783.3
+binnacle_dtu_rev4,cell_area_um2,11145.1
+binnacle_dtu_rev4,core_area_um2,24634.4
+binnacle_dtu_rev4,die_area_um2,26034
+binnacle_dtu_rev4,excepted_endpoints,4532
+binnacle_dtu_rev4,exceptions,17
+binnacle_dtu_rev4,hold_slack_ns,0.006264
+binnacle_dtu_rev4,max_delays_ns,10.8889
+binnacle_dtu_rev4,period_ns,0.8889
+binnacle_dtu_rev4,power_mw,60.9519
+binnacle_dtu_rev4,setup_slack_ns,0.021458
+binnacle_dtu_rev4,synth_cells,64307
+binnacle_dtu_rev4,timed_endpoints,54706
+binnacle_dtu_rev4,wire_length_um,617897
