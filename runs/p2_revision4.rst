@@ -209,7 +209,7 @@ Review findings
        gate opened while the unit was idle``. The same gates stuck open in
        the routed netlist give 12.37 % idle and fail the idle-power check at
        10 %. That entry was added after this run, and ``signoff run
-       signoff/binnacle_dtu_rev4.toml --only faults`` at commit f3c1eeb
+       signoff/binnacle_dtu_rev4.toml --only faults`` at commit 1c26fc4
        passed both (2 of 2, 234 s)
    * - ``mutants``
      - 26 of 30 and 20 of 20, at the bar. The survivors are listed in
