@@ -301,7 +301,7 @@ is correct, and the testbench must accept both.
        the head
    * - a straggler (a key behind the newest key seen) in the cycle of a
        resynchronization or in the cycles before it
-     - dropped and counted while overrun. In revision 3 it never sets the
+     - dropped and counted while overrun. In revisions 3 and 4 it never sets the
        jump target, which is the key after the newest key seen. Revisions 1
        and 2 jump to the key after the last access that reached C2, which may
        be the straggler (an erratum)
