@@ -218,8 +218,12 @@ Review findings
 What failed or was not checked
 ------------------------------
 
-- The release run of all four revisions (Release 1.2) was not run. Revision 4
-  stands on this run, revisions 1 to 3 on run R2.
+- The release run of all four revisions (Release 1.2) was not completed.
+  Revision 4 stands on this run, revisions 1 to 3 on run R2. A try with two
+  revisions side by side (``SIGNOFF_JOBS=2``, fresh clone of commit 8270779,
+  empty ``HOME``) built all four revisions from 01:51 to 02:06 UTC, but the
+  machine's used memory reached 47.3 GB at 02:14 and the kernel ended revision
+  1's sign-off at 02:12, so the run was stopped.
 - No run builds a late or synchronization record that waits for credit in an
   otherwise empty window, so two terms of the window gate's enable are
   unexercised (specification, "Known weaknesses").
