@@ -552,6 +552,9 @@ the ten macros where revision 3 has them, since no line of the power breakdown
 calls for a move (run P1). The routed layout keeps the outline, pins, pin
 shapes and pin order of revision 3, which sign-off's ``frozen`` check compares.
 
+.. image:: images/rev4_layout.png
+   :width: 600
+
 Clock structure
 ~~~~~~~~~~~~~~~
 
