@@ -215,6 +215,25 @@ Review findings
      - 26 of 30 and 20 of 20, at the bar. The survivors are listed in
        ``doc/verification.rst`` ("Mutants of revision 4")
 
+Release bars on revision 4 alone (run P3)
+-----------------------------------------
+
+``make rev4-handoff`` and then ``make signoff-rev4 SIGNOFF_ARGS=--release``
+ran in a fresh clone of commit e0a825a with an empty build folder, an empty
+``HOME`` and a bare environment, from 02:16 to 03:08 UTC. The build of all
+four revisions' layouts took 9 minutes, and revision 4's views equalled the
+committed ones (``rebuilt`` 3 of 3). Sign-off took 40 minutes:
+
+::
+
+    PASS  faults       2 of 2 items passed, 218 s
+    PASS  record       34 of 34 items passed, 0 s
+    SIGNOFF PASS binnacle_dtu_rev4: 32 passed; not applicable: antenna, levels
+
+The own checks then passed, with idle at 7.68 % against the 10 % limit. The
+sign-off output is in ``p3_signoff_excerpt.txt``. This is not the release
+run, which must judge all four revisions in one go.
+
 What failed or was not checked
 ------------------------------
 

@@ -123,3 +123,14 @@ detailed routing.
      - 0
      - 24,634, 56.7 % final
      - ``p2_revision4.rst``
+   * - P3
+     - as P2, from a fresh clone of e0a825a
+     - all layouts rebuilt, revision 4's sign-off with the release bars,
+       SIGNOFF PASS
+     - +21.5 (sign-off)
+     - 0
+     - +6.3 (sign-off)
+     - 97
+     - 0
+     - 24,634, 56.7 % final
+     - ``p2_revision4.rst``
