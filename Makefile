@@ -137,13 +137,13 @@ ci-floorplan: $(LAYOUT_DIR)/5_place.odb
 
 # FULL SIGN-OFF
 # Every check runs even after a failure, so that one run lists all the open work. The own checks
-# name no built file, so they never rebuild the layout under themselves. Each revision's own checks
-# write to a folder of their own, so that SIGNOFF_JOBS=2 can judge two revisions side by side.
-SIGNOFF_JOBS ?= 1
+# name no built file, so they never rebuild the layout under themselves. The revisions are judged
+# one at a time, because two sign-off runs side by side ran out of this machine's 47 GB, and each
+# revision's own checks write to a folder of their own.
 SIGNOFF_REVISIONS := rev1 rev2 rev3 rev4
 
 signoff: synth layout layout-handoff eco eco-handoff rev3-synth rev3 rev3-handoff rev4-handoff
-	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) $(addprefix signoff-,$(SIGNOFF_REVISIONS))
+	$(MAKE) --no-print-directory -k -j 1 $(addprefix signoff-,$(SIGNOFF_REVISIONS))
 
 .PHONY: $(addprefix signoff-,$(SIGNOFF_REVISIONS))
 
