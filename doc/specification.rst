@@ -959,7 +959,7 @@ them drew 1.38 mW of the 2.27 mW that the unit takes in idle (run P1,
      - gate
    * - each window's head, keys, C4 lane fields, counters, flush and
        synchronization state, bank buffer and late flags, checkpoint queue
-       (178 flip-flops a window)
+       (180 flip-flops a window, 178 of them free-running in revision 3)
      - activity of the window, registered, and one cycle after it
      - ``u_window_gate``, root gate
    * - ``CTRL.ENABLE``, the restart pulse, ``TIMEOUT``, ``ATB_ID``, the range
@@ -972,7 +972,9 @@ core reset, a restart, a valid access in C1, any slot not empty, a full bank
 buffer or late register, a drop count not zero, overrun, a pending or requested
 synchronization record, a flush starting, counting down or holding its key, a
 valid checkpoint entry, a release tick with a newer key to push, and a valid
-record in C4. In each state outside these no register under the gate changes.
+record in C4. In each state outside these no register under the gate changes,
+which ``make rev4-gate-proof`` proves for every state reachable from reset
+(``verification.rst``, "Formal proofs on the window").
 The gate stays open for one more cycle after the activity ends, so that the
 registers that only follow a change (the C4 fields, the lane valids and the
 drop counts) take their last value. That needs one new flip-flop on the free
@@ -1371,8 +1373,9 @@ Known weaknesses
 - Two terms of revision 4's window gate enable, a full late register and a
   pending synchronization record, are needed only when such a record waits for
   credit in an otherwise empty window. No bench run builds that state, so
-  removing either term fails no run (``verification.rst``, "Bound hold
-  checkers").
+  removing either term fails no run. The formal proof of the window gate
+  fails four cycles after reset without either term (``verification.rst``,
+  "Formal proofs on the window"), but no simulation shows it.
 - A buffered record whose key the head has passed is sent as a late record,
   although it can only repeat a key whose slot was taken. Dropping and
   counting it would describe the stream better.

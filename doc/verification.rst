@@ -316,7 +316,162 @@ Some enable terms are implied by others in every run (``buffer_full``,
 ``overrun``, ``flush_valid``, the valid checkpoints and the tick term), and two
 are needed only when a late or synchronization record waits for credit in an
 otherwise empty window, which no run builds (``late_full``,
-``sync_pending``). Removing any of them fails no run.
+``sync_pending``). Removing any of them fails no run. The formal proof below
+covers both of these terms.
+
+Formal proofs on the window
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We prove two properties of revision 4's ``dtu_window`` with SymbiYosys, on
+the patched sources and the files in ``rev4/formal``. ``make
+rev4-gate-proof`` and ``make rev4-mutant-proof`` run each proof together with
+bad inputs that must end in a counterexample on a named assertion. A target
+fails on any other outcome, so a failed proof, a crash, an undecided proof or
+a time-out (15 minutes a task, 40 minutes a target) fails it. Both proofs are
+unbounded.
+
+Both proofs use the same models:
+
+- The clock gating cell is modelled as a latch and an AND gate. Yosys turns
+  every gated clock into a register enable, so one global clock remains. The
+  script stops if a latch or a second clock is left.
+- The window macros are black boxes with free outputs. Their read data reach
+  only the lane records, which are not under the window gate. A free value
+  covers every value that a macro can return.
+
+Window gate
+^^^^^^^^^^^
+
+``window_gate_proof.sv`` puts one assertion on each register under
+``u_window_gate``. With ``window_enable`` low, the register's ``*_next``
+signal must equal its value. There are 33 registers of 180 bits, and the
+script checks the count. The bench's list has no assertion for ``read_kept``,
+but this proof has one. The assertions must hold in every state reachable from
+reset. Only two input assumptions are made:
+
+- ``scan_en`` is low in every cycle, because scan shift is not part of the
+  property.
+- ``rst_n`` is low in the first cycle, so the proof starts from reset.
+
+Every other input is free in every cycle, including ``rst_n`` after the first
+cycle, ``restart`` and ``allowance``. Because the inputs are not restricted to
+what the neighbouring units drive, the proof also covers sequences that those
+units never produce. ABC's PDR finds an inductive invariant. k-induction at depth 4
+(``yosys-smtbmc`` with Yices) also proves the property, as a check that does
+not depend on PDR.
+
+We then removed one enable term at a time from a copy of the source. Each
+removal fails four cycles after reset, so both terms are needed:
+
+- Without ``late_full``, a late access fills the late register while
+  ``allowance`` is 0. The rest of the window then empties and the gate closes.
+  When credit arrives, ``late_full_hold`` fails, because the late record would
+  stay in its register until some other activity opened the gate.
+- Without ``sync_pending``, a restart and a synchronization request leave a
+  synchronization record waiting with no credit. When credit arrives with the
+  gate closed, ``sync_pending_hold`` fails.
+
+The proof with every term in place shows that the enable is sufficient.
+
+Mutant 24
+^^^^^^^^^
+
+A ``sed`` script makes the mutant from the patched source, in the build
+folder. Sign-off reports this mutant on pin A of Yosys's ``$mux``, which is the
+``last_key`` operand of ``(|active) ? newer_key : last_key``. The script forces
+bit 3 of that operand to 1 and renames the module ``dtu_window_mutant``.
+``window_mutant_miter.sv`` drives the original and the mutant with the same
+inputs. Both copies start from one common state, which is arbitrary, so the
+result holds from reset and from every other state. The miter makes no input
+assumptions, so ``scan_en`` and ``rst_n`` are free as well.
+
+Both copies read one shared set of free macro outputs. This is sound only
+while the macros of the two copies see the same pins. The property therefore
+includes the write enables, rows and records, the read enables and the read
+rows. The single assertion ``mutant_unseen`` requires all of the following in
+every cycle:
+
+- Every register of the two copies is equal, except ``last_key``.
+- ``last_key`` is equal whenever ``head_valid`` is set.
+- The macro pins of the two copies are equal.
+- Every output of the two copies is equal.
+
+The first two items are the state invariant. Because all four items are in
+one assertion, one induction proves the whole property. The result confirms
+the reasoning under "Mutants of revision 4". The mutant changes ``last_key``
+only while the head is not valid, and it changes no output of ``dtu_window``.
+A cover (``last_key_apart``) shows that the two ``last_key`` values do differ
+one cycle after the start, so the proof does exercise the mutant.
+
+As a bad input, we forced the same bit in the branch with a valid head
+(``last_key_next = newest_seen | 10'd8``). This run checks only the outputs
+that no macro output reaches, so its trace holds whatever the macros return.
+It fails two cycles after the start. ``last_key`` differs, resynchronization
+moves the head of each copy to a different key, and ``flush_done`` differs.
+Note that the start state of this trace is not shown to be reachable, because
+its backlog of 510 is larger than the window. A run of the same check from
+reset gave no answer within 30 minutes (the bounded search had finished depth
+3), so it is not part of the target.
+
+Results
+^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - property
+     - engine
+     - depth or induction
+     - time
+     - result
+   * - window gate, 33 hold assertions
+     - ABC ``pdr``
+     - unbounded, invariant by frame 3
+     - 16 s
+     - proved
+   * - window gate, 33 hold assertions
+     - ``yosys-smtbmc`` (Yices)
+     - unbounded, k-induction at depth 4
+     - 14 s
+     - proved
+   * - window gate without ``late_full``
+     - ABC ``pdr``
+     - counterexample at cycle 4
+     - 34 s
+     - fails as intended (``late_full_hold``)
+   * - window gate without ``sync_pending``
+     - ABC ``pdr``
+     - counterexample at cycle 4
+     - 29 s
+     - fails as intended (``sync_pending_hold``)
+   * - mutant 24 against the original
+     - ABC ``pdr``
+     - unbounded, invariant of 2,467 clauses
+     - 286 s
+     - proved, no output changes
+   * - mutant 24 separates ``last_key``
+     - ``yosys-smtbmc`` (Yices), cover
+     - cycle 1
+     - 13 s
+     - reached
+   * - same bit with a valid head, outputs only
+     - ABC ``bmc3``
+     - counterexample at cycle 2
+     - 55 s
+     - fails as intended (``control_outputs``)
+
+Times are wall clock, with at most two solver processes, and include building
+the model. The machine was shared with other runs. Two other runs of the
+mutant proof took 210 s and 273 s. The largest single process peaked at 1.1 GB of memory in the
+mutant target and at 0.6 GB in the gate target.
+
+These proofs leave the following unchecked:
+
+- The window gate with ``scan_en`` high.
+- The clock gating cell itself, which is proved only through its model.
+- The macros, which are modelled by free outputs.
+- The top level. Both windows are instances of one module, so the proof of
+  ``dtu_window`` covers both of them.
 
 Mutants of revision 4
 ~~~~~~~~~~~~~~~~~~~~~
@@ -332,7 +487,8 @@ the head is not valid and no access arrives. The first access loads
 ``last_key`` from the accesses alone (``newer_key`` does not read
 ``last_key``), in the cycle in which the head becomes valid, and ``last_key``
 is read only while the head is valid. The mutant therefore cannot reach an
-output, by this reasoning. Sign-off's proof did not decide it within its time.
+output, by this reasoning. Sign-off's proof did not decide it within its time,
+and ``make rev4-mutant-proof`` proves it (see "Formal proofs on the window").
 
 Model checks
 ------------

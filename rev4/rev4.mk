@@ -102,3 +102,5 @@ rev4-gating-slack:
 rev4-equivalence: RTL_FILES := $(REV4_RTL_FILES)
 rev4-equivalence:
 	$(call run_equivalence,$(REV4_DIR)/equivalence,$(REV4_LAYOUT_DIR)/$(TOP).v,$(REV4_SYNTH_DIR)/stages)
+
+include rev4/formal/formal.mk

@@ -27,6 +27,7 @@ step rev3-bench make ci-rev3-bench
 step rev4-bench make ci-rev4-bench
 step gate-checks make gate-checks
 step rev4-gate-checks make ci-rev4-gate-checks
+step rev4-gate-proof make rev4-gate-proof
 step synthesis make synth
 step placement make layout-place
 step equivalence make equivalence-placed
