@@ -362,14 +362,16 @@ also runs alone with its own ``+test=`` name.
        over a patched copy in ``build/rev3/src``, and the own checks take the
        description as a parameter
      - sign-off of all three revisions in the release run R2
-       (``runs/r2_release.rst``)
+       (``runs/r2_release.rst``) and of all four in the release run R3
+       (``runs/r3_release.rst``)
    * - E2
      - Fixing in place and rebuilding the base from the version history breaks
        in an exported tree or a shallow clone.
      - high
      - the RTL, bench and model changes are patches in ``eco/rev3/`` that make
        applies to a copy. No step calls git
-     - the release run R2 from a fresh clone, with no version history used
+     - the release runs R2 and R3 from a fresh clone, with no version history
+       used
    * - E3
      - "The head never moves back" contradicts the aliasing case, in which a
        stream 768 to 1,023 keys on belongs 1 to 256 behind the head. Comparing

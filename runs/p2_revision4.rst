@@ -237,7 +237,8 @@ run, which must judge all four revisions in one go.
 What failed or was not checked
 ------------------------------
 
-- The release run of all four revisions (Release 1.2) was not completed.
+- The release run of all four revisions (Release 1.2) was not completed with
+  these runs. Run R3 (``r3_release.rst``) completed it later.
   Revision 4 stands on this run, revisions 1 to 3 on run R2. A try with two
   revisions side by side (``SIGNOFF_JOBS=2``, fresh clone of commit 8270779,
   empty ``HOME``) built all four revisions from 01:51 to 02:06 UTC, but the

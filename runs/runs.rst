@@ -134,3 +134,14 @@ detailed routing.
      - 0
      - 24,634, 56.7 % final
      - ``p2_revision4.rst``
+   * - R3
+     - as R2 and P2, release run from a clean checkout of a9cf9f0
+     - all four revisions built, whole sign-off with the release bars,
+       SIGNOFF PASS for each
+     - +18.2, +7.2, +7.2 and +21.5 (sign-off)
+     - 0
+     - +6.5, +6.5, +5.9 and +6.3 (sign-off)
+     - 10, and 97 for revision 4
+     - 0
+     - 24,634, 58.4 % and 56.7 % final
+     - ``r3_release.rst``
