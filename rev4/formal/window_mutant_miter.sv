@@ -18,111 +18,66 @@ module window_mutant_miter (
   input logic         flush_start
 );
 
-  // ORIGINAL
-  logic [8:0]   original_backlog;
-  logic [1:0]   original_issued;
-  logic         original_flush_done;
-  logic [1:0]   original_lane_valid;
-  logic [3:0]   original_lane_kind;
-  logic [1:0]   original_lane_full_key;
-  logic [19:0]  original_lane_key;
-  logic [1:0]   original_lane_pipe;
-  logic [5:0]   original_lane_type;
-  logic [15:0]  original_lane_strb;
-  logic [95:0]  original_lane_addr;
-  logic [127:0] original_lane_data;
-  logic [1:0]   original_dropped;
-  logic         original_overrun;
-  logic         original_head_valid;
-  logic         original_busy;
+  // PORTS OF EACH COPY
+  // The two copies differ only in the module and in the prefix of their output nets.
+`define WINDOW_OUTPUTS(side) \
+  logic [8:0]   side``_backlog; \
+  logic [1:0]   side``_issued; \
+  logic         side``_flush_done; \
+  logic [1:0]   side``_lane_valid; \
+  logic [3:0]   side``_lane_kind; \
+  logic [1:0]   side``_lane_full_key; \
+  logic [19:0]  side``_lane_key; \
+  logic [1:0]   side``_lane_pipe; \
+  logic [5:0]   side``_lane_type; \
+  logic [15:0]  side``_lane_strb; \
+  logic [95:0]  side``_lane_addr; \
+  logic [127:0] side``_lane_data; \
+  logic [1:0]   side``_dropped; \
+  logic         side``_overrun; \
+  logic         side``_head_valid; \
+  logic         side``_busy;
 
-  dtu_window u_original (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .scan_en       (scan_en),
-    .restart       (restart),
-    .quarter_tick  (quarter_tick),
-    .timeout       (timeout),
-    .in_valid      (in_valid),
-    .in_traced     (in_traced),
-    .in_addr       (in_addr),
-    .in_data       (in_data),
-    .in_strb       (in_strb),
-    .in_type       (in_type),
-    .in_key        (in_key),
-    .allowance     (allowance),
-    .backlog       (original_backlog),
-    .issued        (original_issued),
-    .sync_request  (sync_request),
-    .flush_start   (flush_start),
-    .flush_done    (original_flush_done),
-    .lane_valid    (original_lane_valid),
-    .lane_kind     (original_lane_kind),
-    .lane_full_key (original_lane_full_key),
-    .lane_key      (original_lane_key),
-    .lane_pipe     (original_lane_pipe),
-    .lane_type     (original_lane_type),
-    .lane_strb     (original_lane_strb),
-    .lane_addr     (original_lane_addr),
-    .lane_data     (original_lane_data),
-    .dropped       (original_dropped),
-    .overrun       (original_overrun),
-    .head_valid    (original_head_valid),
-    .busy          (original_busy)
-  );
+`define WINDOW_PORTS(side) \
+    .clk           (clk), \
+    .rst_n         (rst_n), \
+    .scan_en       (scan_en), \
+    .restart       (restart), \
+    .quarter_tick  (quarter_tick), \
+    .timeout       (timeout), \
+    .in_valid      (in_valid), \
+    .in_traced     (in_traced), \
+    .in_addr       (in_addr), \
+    .in_data       (in_data), \
+    .in_strb       (in_strb), \
+    .in_type       (in_type), \
+    .in_key        (in_key), \
+    .allowance     (allowance), \
+    .backlog       (side``_backlog), \
+    .issued        (side``_issued), \
+    .sync_request  (sync_request), \
+    .flush_start   (flush_start), \
+    .flush_done    (side``_flush_done), \
+    .lane_valid    (side``_lane_valid), \
+    .lane_kind     (side``_lane_kind), \
+    .lane_full_key (side``_lane_full_key), \
+    .lane_key      (side``_lane_key), \
+    .lane_pipe     (side``_lane_pipe), \
+    .lane_type     (side``_lane_type), \
+    .lane_strb     (side``_lane_strb), \
+    .lane_addr     (side``_lane_addr), \
+    .lane_data     (side``_lane_data), \
+    .dropped       (side``_dropped), \
+    .overrun       (side``_overrun), \
+    .head_valid    (side``_head_valid), \
+    .busy          (side``_busy)
 
-  // MUTANT
-  logic [8:0]   mutant_backlog;
-  logic [1:0]   mutant_issued;
-  logic         mutant_flush_done;
-  logic [1:0]   mutant_lane_valid;
-  logic [3:0]   mutant_lane_kind;
-  logic [1:0]   mutant_lane_full_key;
-  logic [19:0]  mutant_lane_key;
-  logic [1:0]   mutant_lane_pipe;
-  logic [5:0]   mutant_lane_type;
-  logic [15:0]  mutant_lane_strb;
-  logic [95:0]  mutant_lane_addr;
-  logic [127:0] mutant_lane_data;
-  logic [1:0]   mutant_dropped;
-  logic         mutant_overrun;
-  logic         mutant_head_valid;
-  logic         mutant_busy;
+  `WINDOW_OUTPUTS(original)
+  `WINDOW_OUTPUTS(mutant)
 
-  dtu_window_mutant u_mutant (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .scan_en       (scan_en),
-    .restart       (restart),
-    .quarter_tick  (quarter_tick),
-    .timeout       (timeout),
-    .in_valid      (in_valid),
-    .in_traced     (in_traced),
-    .in_addr       (in_addr),
-    .in_data       (in_data),
-    .in_strb       (in_strb),
-    .in_type       (in_type),
-    .in_key        (in_key),
-    .allowance     (allowance),
-    .backlog       (mutant_backlog),
-    .issued        (mutant_issued),
-    .sync_request  (sync_request),
-    .flush_start   (flush_start),
-    .flush_done    (mutant_flush_done),
-    .lane_valid    (mutant_lane_valid),
-    .lane_kind     (mutant_lane_kind),
-    .lane_full_key (mutant_lane_full_key),
-    .lane_key      (mutant_lane_key),
-    .lane_pipe     (mutant_lane_pipe),
-    .lane_type     (mutant_lane_type),
-    .lane_strb     (mutant_lane_strb),
-    .lane_addr     (mutant_lane_addr),
-    .lane_data     (mutant_lane_data),
-    .dropped       (mutant_dropped),
-    .overrun       (mutant_overrun),
-    .head_valid    (mutant_head_valid),
-    .busy          (mutant_busy)
-  );
+  dtu_window u_original (`WINDOW_PORTS(original));
+
+  dtu_window_mutant u_mutant (`WINDOW_PORTS(mutant));
 
   // STATE OF BOTH COPIES
   logic head_equal;
