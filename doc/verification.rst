@@ -344,10 +344,10 @@ Window gate
 
 ``window_gate_proof.sv`` puts one assertion on each register under
 ``u_window_gate``. With ``window_enable`` low, the register's ``*_next``
-signal must equal its value. There are 33 registers of 180 bits, and the
-script checks the count. The bench's list has no assertion for ``read_kept``,
-but this proof has one. The assertions must hold in every state reachable from
-reset. Only two input assumptions are made:
+signal must equal its value. There are 29 registers of 180 bits, which
+elaborate to 33 flip-flop cells behind the gate. The script stops unless it
+finds exactly 33, and each of the 29 registers has one assertion. The
+assertions must hold in every state reachable from reset. Only two input assumptions are made:
 
 - ``scan_en`` is low in every cycle, because scan shift is not part of the
   property.
@@ -424,12 +424,12 @@ Results
      - depth or induction
      - time
      - result
-   * - window gate, 33 hold assertions
+   * - window gate, 29 hold assertions
      - ABC ``pdr``
      - unbounded, invariant by frame 3
      - 16 s
      - proved
-   * - window gate, 33 hold assertions
+   * - window gate, 29 hold assertions
      - ``yosys-smtbmc`` (Yices)
      - unbounded, k-induction at depth 4
      - 14 s
