@@ -3,6 +3,8 @@ CONFIG := signoff/$(TOP).toml
 CONFIG_REV2 := signoff/$(TOP)_rev2.toml
 CONFIG_REV3 := signoff/$(TOP)_rev3.toml
 CONFIG_REV4 := signoff/$(TOP)_rev4.toml
+CONFIG_REV5 := signoff/$(TOP)_rev5.toml
+CONFIG_REV6 := signoff/$(TOP)_rev6.toml
 SIGNOFF := signoff
 
 # SOURCES
@@ -49,6 +51,8 @@ include scripts/checks.mk
 include eco/eco.mk
 include eco/rev3.mk
 include rev4/rev4.mk
+include rev5/rev5.mk
+include rev6/rev6.mk
 
 .DEFAULT_GOAL := all
 .PHONY: all synth equivalence equivalence-placed check early bench model ci ci-bench ci-rev3-bench ci-rev4-bench \
@@ -140,37 +144,54 @@ ci-floorplan: $(LAYOUT_DIR)/5_place.odb
 # name no built file, so they never rebuild the layout under themselves. The revisions are judged
 # one at a time, because two sign-off runs side by side ran out of this machine's 47 GB, and each
 # revision's own checks write to a folder of their own.
-SIGNOFF_REVISIONS := rev1 rev2 rev3 rev4
+# Six whole sign-off runs take longer than a working day, so by default revisions 1 to 4, whose
+# inputs are those of their release run, are judged by the lock and their rebuilt views alone.
+SIGNOFF_REVISIONS := rev1 rev2 rev3 rev4 rev5 rev6
+SIGNOFF_FULL ?= rev5 rev6
+signoff_scope = $(if $(filter $(1),$(SIGNOFF_FULL)),,--only lock,rebuilt)
+own_checks_for = $(if $(filter $(1),$(SIGNOFF_FULL)),$(2),true)
 
-signoff: synth layout layout-handoff eco eco-handoff rev3-synth rev3 rev3-handoff rev4-handoff
+signoff: synth layout layout-handoff eco eco-handoff rev3-synth rev3 rev3-handoff rev4-handoff rev5-handoff rev6-handoff
 	$(MAKE) --no-print-directory -k -j 1 $(addprefix signoff-,$(SIGNOFF_REVISIONS))
 
 .PHONY: $(addprefix signoff-,$(SIGNOFF_REVISIONS))
 
 signoff-rev1:
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory -k own-checks CHECK_OUT=build/checks/rev1 || status=1; \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) $(call signoff_scope,rev1) || status=1; \
+	$(call own_checks_for,rev1,$(MAKE) --no-print-directory -k own-checks CHECK_OUT=build/checks/rev1) || status=1; \
 	exit $$status
 
 signoff-rev2:
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG_REV2) $(SIGNOFF_ARGS) --out build/signoff/$(TOP)_rev2 || status=1; \
-	$(MAKE) --no-print-directory -k own-checks LAYOUT_DIR=$(ECO_DIR) CLOCK_PERIOD_NS=$(ECO_PERIOD_NS) \
-	    CHECK_OUT=build/checks/rev2 || status=1; \
+	$(SIGNOFF) run $(CONFIG_REV2) $(SIGNOFF_ARGS) $(call signoff_scope,rev2) --out build/signoff/$(TOP)_rev2 || status=1; \
+	$(call own_checks_for,rev2,$(MAKE) --no-print-directory -k own-checks LAYOUT_DIR=$(ECO_DIR) CLOCK_PERIOD_NS=$(ECO_PERIOD_NS) \
+	    CHECK_OUT=build/checks/rev2) || status=1; \
 	exit $$status
 
 signoff-rev3:
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG_REV3) $(SIGNOFF_ARGS) --out build/signoff/$(TOP)_rev3 || status=1; \
-	$(MAKE) --no-print-directory -k own-checks LAYOUT_DIR=$(REV3_ECO_DIR) CLOCK_PERIOD_NS=$(ECO_PERIOD_NS) \
-	    DESIGN_JSON=eco/rev3/design.json CHECK_OUT=build/checks/rev3 || status=1; \
+	$(SIGNOFF) run $(CONFIG_REV3) $(SIGNOFF_ARGS) $(call signoff_scope,rev3) --out build/signoff/$(TOP)_rev3 || status=1; \
+	$(call own_checks_for,rev3,$(MAKE) --no-print-directory -k own-checks LAYOUT_DIR=$(REV3_ECO_DIR) CLOCK_PERIOD_NS=$(ECO_PERIOD_NS) \
+	    DESIGN_JSON=eco/rev3/design.json CHECK_OUT=build/checks/rev3) || status=1; \
 	exit $$status
 
 signoff-rev4:
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG_REV4) $(SIGNOFF_ARGS) --out build/signoff/$(TOP)_rev4 || status=1; \
-	$(MAKE) --no-print-directory rev4-checks CHECK_OUT=build/checks/rev4 || status=1; \
+	$(SIGNOFF) run $(CONFIG_REV4) $(SIGNOFF_ARGS) $(call signoff_scope,rev4) --out build/signoff/$(TOP)_rev4 || status=1; \
+	$(call own_checks_for,rev4,$(MAKE) --no-print-directory rev4-checks CHECK_OUT=build/checks/rev4) || status=1; \
+	exit $$status
+
+signoff-rev5:
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG_REV5) $(SIGNOFF_ARGS) $(call signoff_scope,rev5) --out build/signoff/$(TOP)_rev5 || status=1; \
+	$(call own_checks_for,rev5,$(MAKE) --no-print-directory rev5-checks CHECK_OUT=build/checks/rev5) || status=1; \
+	exit $$status
+
+signoff-rev6:
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG_REV6) $(SIGNOFF_ARGS) $(call signoff_scope,rev6) --out build/signoff/$(TOP)_rev6 || status=1; \
+	$(call own_checks_for,rev6,$(MAKE) --no-print-directory rev6-checks CHECK_OUT=build/checks/rev6) || status=1; \
 	exit $$status
 
 own-checks: $(OWN_CHECKS)
@@ -180,21 +201,25 @@ own-checks: $(OWN_CHECKS)
 # the ones it has just built. Renew them after a change that moves the layout or its constraints.
 VIEW_FILES := $(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib
 
-views: layout-handoff eco-handoff rev3-handoff rev4-handoff
-	mkdir -p views/rev1 views/rev2 views/rev3 views/rev4
+views: layout-handoff eco-handoff rev3-handoff rev4-handoff rev5-handoff rev6-handoff
+	mkdir -p views/rev1 views/rev2 views/rev3 views/rev4 views/rev5 views/rev6
 	cp $(addprefix $(HANDOFF_DIR)/,$(VIEW_FILES)) views/rev1/
 	cp $(addprefix $(ECO_HANDOFF_DIR)/,$(VIEW_FILES)) views/rev2/
 	cp $(addprefix $(REV3_HANDOFF_DIR)/,$(VIEW_FILES)) views/rev3/
 	cp $(addprefix $(REV4_HANDOFF_DIR)/,$(VIEW_FILES)) views/rev4/
+	cp $(addprefix $(REV5_HANDOFF_DIR)/,$(VIEW_FILES)) views/rev5/
+	cp $(addprefix $(REV6_HANDOFF_DIR)/,$(VIEW_FILES)) views/rev6/
 
 vt-mix:
 	python3 scripts/cell_counts.py $(LAYOUT_DEF) --max-slvt-percent 35
 
+# Revisions with spare cells add an audit of them (SPARE_AUDIT holds its options).
 floorplan:
 	python3 scripts/check_floorplan.py $(LAYOUT_DEF) --floorplan $(LAYOUT_DIR)/4_pdn.def \
 	    --chains $(LAYOUT_DIR)/scan_chains.txt
+	$(if $(SPARE_AUDIT),python3 scripts/spare_report.py $(LAYOUT_DEF) --chains $(LAYOUT_DIR)/scan_chains.txt $(SPARE_AUDIT))
 
 clean:
-	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(LAYOUT_DIR) $(REV3_DIR) $(REV4_DIR) build/ci build/bench build/model build/signoff build/checks
+	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(LAYOUT_DIR) $(REV3_DIR) $(REV4_DIR) $(REV5_DIR) $(REV6_DIR) build/ci build/bench build/model build/signoff build/checks
 
 FORCE:
