@@ -34,4 +34,4 @@ rev5-handoff: rev5-layout
 # OWN CHECKS
 rev5-checks:
 	@$(MAKE) --no-print-directory -k own-checks LAYOUT_DIR=$(REV5_LAYOUT_DIR) CLOCK_PERIOD_NS=$(REV4_PERIOD_NS) \
-	    DESIGN_JSON=$(REV5_JSON) IDLE_LIMIT_PCT=10
+	    DESIGN_JSON=$(REV5_JSON) IDLE_LIMIT_PCT=10 SPARE_AUDIT=--expect-unused
