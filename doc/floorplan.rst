@@ -627,3 +627,162 @@ buffer early moved the hold buffers from the port paths to the C0 to C1 paths
 (1,062 in all at the tree stage), and hanging each macro write clock on the
 first buffer after its gate still left 509 buffers on the write data pins,
 which need about 50 ps of hold.
+
+Revision 5: spare cells
+-----------------------
+
+Revisions 1 to 4 carry no spare cells, so any change after the base layers
+are made needs new base masks. Revision 5 is revision 4's synthesized netlist
+laid out anew with spare cells in the base layers, so that a late fix can be
+made in metal alone. It keeps revision 4's outline, pins, macros and clock
+structure scripts, and swaps in for revision 4 in the chip.
+
+Mix and count
+~~~~~~~~~~~~~
+
+We sized the plan from three fixes that the block has needed or is likely to
+need.
+
+- Revision 3's patch of the newest key seen took 118 gates and 22 register
+  taps a window (236 and 44 in all), mostly AO and OA gates of three to six
+  inputs (37 inverters, 12 AO32, 10 AO222, 10 AO22, 7 OA22). Mapped onto two-
+  and three-input gates it grows to about 200 gates a window. No spare plan of
+  sensible size carries it, and a fix of that kind still needs new base layers.
+- The idle case of the window (see the specification, "Known weaknesses")
+  narrows two enables in each window: the early pass enable of the slot-state
+  groups and the slot term of the window gate enable. In gates this is a
+  multiplexer of the two banks' empty flags by the head key, an AND with the
+  valid head, an OR with the forced pass and a three-input AND-OR into the
+  window term, about 6 to 10 gates a window. The plan carries it.
+- A narrower or wider enable of one clock gate is one or two gates between
+  the enable logic and the gate's ENA pin. The plan carries it, and a gate
+  that needs a register of its own takes a spare flip-flop behind a spare
+  clock gate.
+
+Each cluster therefore holds 17 logic cells of the LVT library: one INVx2,
+one BUFx4f, two each of NAND2xp5, NOR2xp33, AND2x2 and OR2x2, and one each of
+NAND3xp33, NOR3xp33, AOI21xp5, OAI21xp5, AOI22xp5 and XOR2xp5, with a TIELO
+and a TIEHI cell of its own. Twelve of the 22 clusters also hold a clock gate
+(ICGx1), two scan flip-flops (SDFHx1) and an inverter that keeps the gate
+closed. Every spare cell and net is named ``spare_cNN_...``, so that sign-off's
+lists and the ECO find them by name.
+
+.. list-table:: Spare cells of revision 5
+   :header-rows: 1
+
+   * - cells
+     - count
+   * - logic, 17 a cluster
+     - 374
+   * - tie cells, 2 a cluster
+     - 44
+   * - clock gates, flip-flops and gate-holding inverters, 4 a register cluster
+     - 48, in 12 clusters
+   * - total
+     - 444, 42.3 um2, 0.38 % of the cell area
+
+Clusters
+~~~~~~~~
+
+The clusters follow the data flow. A first placement without timing gives
+each unit's cells, and a few rounds of k-means split them into the unit's
+clusters. The clusters are fixed at those centres before the real placement,
+the scan stitch and the tree, in rows of six cells with a site of space on
+each side, away from the macros' halos and from the square of root clock
+gates in the middle of the core. The window head, slot state and release
+logic, the compressor's lanes and the packer get the most:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - clusters
+     - with clock gate and flip-flops
+   * - each window: head logic, slot state, release logic
+     - 2, 1, 1
+     - 1, 1, 0
+   * - compressor
+     - 3
+     - 2
+   * - packer
+     - 3
+     - 2
+   * - ingress ports
+     - 2
+     - 2
+   * - trace FIFO, register block
+     - 1 each
+     - 1 each
+   * - register port, credit pool, release timer, ATB control
+     - 1 each
+     - none
+
+No flip-flop or clock gate of a window lies more than 26.6 um from a cluster,
+of the compressor 34.8 um and of the packer 41.4 um (``make rev5-spare-report``
+on the routed layout).
+
+The spare flip-flops and clock gates take their scan enable from ``scan_en``
+and sit on the scan chains, which the released stitch builds from every scan
+flip-flop. Only their D inputs and the logic cells' inputs are tied. A spare
+clock gate hangs behind one of its unit's root gates, never on the free trunk,
+so it receives a clock only while that unit works. Its enable is not tied low,
+because the timer then stops the clock at the gate and leaves the spare
+flip-flops unclocked. The first spare flip-flop drives the enable through an
+inverter instead: at power-up it either holds the gate closed or opens it for
+one edge, loads its tied 0 and closes it for good.
+
+The spares enter the netlist ahead of the layout (``rev5/flow/spare_netlist.tcl``)
+and are placed at the start of the placement stage (``rev5/flow/spares.tcl``).
+With the spares added only in the layout, ten of the 24 spare flip-flops whose
+shift output passes a hold buffer were left undecided by sign-off's
+equivalence check, which then has no register of that name to compare with.
+Entered into the netlist, every spare has its twin in ``files.synth``, and
+``structure``, ``equiv`` and ``rtl`` need no allowance for them. Revision 6's
+equivalence netlist takes the same spares by the same script.
+
+Idle cost
+~~~~~~~~~
+
+Revision 4 idles at 7.68 % of full load (1.206 of 15.690 mW, run P2), about
+0.36 mW under the 10 % limit, and each sink on the free trunk costs about
+3 uW in idle. The spare clock gates add no sink to the free trunk: each one
+loads a gated subtree that is closed in idle, and the spare flip-flops behind
+it are clocked only in shift. The spare logic has tied inputs and toggles
+never. The budget for the spares in idle is therefore their leakage alone.
+
+Routing
+~~~~~~~
+
+Revision 4's global route ended 97 gcell edges over the adjusted capacity
+(run R3), all by one to four tracks and none over the real capacity. They lay
+in two places: the channel between the two window macro columns on the west
+side (x 30 to 55 um, y 45 to 85 um), where the ingress, register and window
+head logic exchange their buses with the middle of the core, and east of the
+square of root gates, where the gated trees leave it. Both are horizontal
+congestion. The detailed route is clean.
+
+We tried three placements on revision 5's netlist, each judged at global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement
+     - edges over adjusted capacity after repair
+   * - as revision 4, density 0.62
+     - 76 to 116 (three netlists of the spare plan)
+   * - density 0.56
+     - 88
+   * - soft partial blockage of 45 % over the west channel
+     - 54
+   * - the same over the west channel, the south pin field and east of the
+       gate square
+     - 50 and 63
+   * - the same at 35 %
+     - 108
+
+A lower density spread the logic and lengthened the buses through the same
+channel. The partial blockages emptied each hot spot they covered and the
+congestion moved to the next one, the mouth of core 0's window gap among them,
+where the window's spare clusters stand. None removed it, so revision 5 keeps
+revision 4's placement settings, and the target of no gcell edge over the
+adjusted capacity stays open (see the README).

@@ -165,8 +165,10 @@ def main():
                 loose += [] if pins.get("SE") in scan_enable else ["SE"]
                 if name not in chained:
                     failures.append(f"{name}: not on a scan chain")
+            elif role == "enable_inv":
+                loose = [pin for pin, net in (("A", f"{label}_flop_0_q"), ("Y", f"{label}_enable")) if pins.get(pin) != net]
             elif master.startswith("ICG"):
-                loose = [pin for pin, net in (("ENA", low), ("GCLK", f"{label}_clk")) if pins.get(pin) != net]
+                loose = [pin for pin, net in (("ENA", f"{label}_enable"), ("GCLK", f"{label}_clk")) if pins.get(pin) != net]
                 loose += [] if pins.get("SE") in scan_enable else ["SE"]
                 clock = pins.get("CLK")
                 if clock is None or clock.startswith("spare_"):

@@ -29,6 +29,7 @@ set spare_logic {
 set spare_gate_master ICGx1_ASAP7_75t_R
 set spare_flop_master DFFHQNx1_ASAP7_75t_R   ;# swapped for its scan twin with the rest
 set spare_flops 2
+set spare_hold_master INVx1_ASAP7_75t_L     ;# holds the spare clock gate closed
 set spare_row_cells 6
 set spare_gate_keepout 20.0      ;# um square kept free for the root clock gates
 lappend leaf_gate_paths {spare_*}

@@ -85,7 +85,6 @@ foreach spec $spare_units {
       lassign [lindex $gates [expr {$k % [llength $gates]}]] gate_name gate_net
       set gate [spare $cluster $spare_gate_master icg]
       [$gate findITerm CLK] connect $gate_net
-      [$gate findITerm ENA] connect $low
       [$gate findITerm SE] connect $scan_enable
       set gated [odb::dbNet_create $block [format "spare_c%02d_clk" $cluster]]
       [$gate findITerm GCLK] connect $gated
@@ -94,6 +93,17 @@ foreach spec $spare_units {
         [$flop findITerm CLK] connect $gated
         [$flop findITerm D] connect $low
       }
+
+      # A gate enable tied low would stop the clock in timing and leave the spare flip-flops
+      # unclocked. The enable is the first flip-flop's state instead. One that powers up at 1
+      # opens the gate for one edge, loads its tied 0 and so closes the gate for good.
+      set state [odb::dbNet_create $block [format "spare_c%02d_flop_0_q" $cluster]]
+      [[$block findInst [format "spare_c%02d_flop_0" $cluster]] findITerm QN] connect $state
+      set enable [odb::dbNet_create $block [format "spare_c%02d_enable" $cluster]]
+      set hold [spare $cluster $spare_hold_master enable_inv]
+      [$hold findITerm A] connect $state
+      [$hold findITerm Y] connect $enable
+      [$gate findITerm ENA] connect $enable
       puts [format "spare_c%02d %-16s clock gate behind %s" $cluster $unit $gate_name]
     }
   }

@@ -183,7 +183,8 @@ foreach spec $spare_units {
     foreach inst [$block getInsts] {
       if {[string match $prefix* [$inst getName]]} {
         set master [[$inst getMaster] getName]
-        lappend insts [list [expr {[string match ICG* $master] ? 0 : [string match SDF* $master] ? 1 : 2}] [$inst getName] $inst]
+        set rank [expr {[string match ICG* $master] ? 0 : [string match *enable_inv [$inst getName]] ? 1 : [string match SDF* $master] ? 2 : 3}]
+        lappend insts [list $rank [$inst getName] $inst]
       }
     }
     if {![llength $insts]} {
