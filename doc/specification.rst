@@ -933,11 +933,13 @@ is closed, except that a register read opens the gates of the register port and
 of the read data register while the access is in progress. Only the ungated
 flip-flops, the tree above the gates and the branches to the leaf gates toggle.
 
-One case keeps two gates open in idle. When a window's head waits at an empty
-slot and the next slot holds a skip or lost mark, the slot-state groups of the
-head and head+1 are clocked every cycle until an access fills the head slot,
-the unit restarts or ``rst_n`` is asserted. Their enable is formed early from
-the two slot states alone, and ``STATUS.idle`` does not count marks.
+In revisions 1 to 5 one case keeps two gates open in idle. When a window's
+head waits at an empty slot and the next slot holds a skip or lost mark, the
+slot-state groups of the head and head+1 are clocked every cycle until an
+access fills the head slot, the unit restarts or ``rst_n`` is asserted. Their
+enable is formed early from the two slot states alone, and ``STATUS.idle``
+does not count marks. Revision 6 closes these gates ("Revision 6 clock
+gating").
 
 Idle standard-cell power, with the unit enabled, must be at most 15% of
 the full-load standard-cell power, both taken at the same corner and clock,
@@ -1001,6 +1003,54 @@ register port's handshake synchronizers and its ``clk``-side start, the release
 timer, whose ticks would move if it stopped, the credit pool, the packer and
 FIFO pointers, the compressor and ATB control flags, and the new activity
 flip-flop of each window.
+
+Revision 6 clock gating
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision 6 has revision 4's function and closes the gates of a parked window,
+one whose head waits at an empty slot while the next slot holds a skip or lost
+mark. Two enables of each window change, and nothing else.
+
+.. list-table::
+   :header-rows: 1
+
+   * - enable
+     - revisions 4 and 5
+     - revision 6
+   * - early pass enable of the head's slot-state groups (``pass_possible``)
+     - head valid, and the head slot or head+1 not empty, or a forced pass due
+     - head valid, and the head slot not empty or a forced pass due
+   * - slot term of the window activity
+     - any slot not empty (``slots_occupied``)
+     - any slot not empty, except while the head is valid, its slot is empty,
+       no forced pass is due and head+1 holds no record (``slots_live``)
+
+A forced pass is due while the window is overrun with records held, in release
+before its target, or in a flush before its target (``force_here``).
+
+Slot head+1 is passed only in a cycle in which the head slot is passed, and an
+empty head slot is passed only by a forced pass. The state of head+1 therefore
+never decides whether a group must be clocked. The dropped term only opened
+the head's two groups in every cycle of a parked window.
+
+While the head waits at an empty slot with no forced pass due, no register
+under the window gate changes because of the slots. Every event that ends the
+wait opens the gate by a term of its own: an access at C2, a restart or reset,
+a release, flush or overrun, a full bank buffer or late register, a drop count
+or a synchronization request. A record held at head+1 keeps the gate open,
+because the flag that skips its repeated bank read follows the credit.
+
+With a parked window and the rest of the unit idle, the window gate and all 16
+slot-state groups of that window are therefore closed, and only the ungated
+flip-flops, the tree above the gates and the branches to the leaf gates
+toggle, as in every other idle state. The one exception is a stale newest key
+("Known weaknesses").
+
+The window enable now reads the slot states at the head and the forced-pass
+term, which the slot-state group enables read already. It is no longer built
+from registers alone, so its setup at the root gate must be met like that of
+the group gates, the worst of which had about 50 ps of slack at SS after
+routing in revision 4.
 
 Scan
 ----
@@ -1363,13 +1413,27 @@ Known weaknesses
   and the overflow record of the late register's drops waits until the late
   accesses stop. The model case ``steady_drops`` ends 400 such cycles with one
   overflow record of 200. The count saturates at 65,535.
-- A window whose head waits at an empty slot with a skip or lost mark in the
-  next slot keeps two slot-state gates open in idle (see "Clocking and clock
-  gating"). Idle power then rises by those groups' clock power until an access
-  fills the slot. No bench run reads ``STATUS`` in that state, and the gate
-  checks cannot tell it from a fault. In revision 4 the same state also holds the
-  window gate open, since a mark makes a slot occupied, so the window's 178
-  formerly free-running registers are clocked there as in revision 3.
+- In revisions 1 to 5, a window whose head waits at an empty slot with a skip
+  or lost mark in the next slot keeps two slot-state gates open in idle (see
+  "Clocking and clock gating"). Idle power then rises by those groups' clock
+  power until an access fills the slot. In revisions 4 and 5 the same state
+  also holds the window gate open, since a mark makes a slot occupied, so the
+  window's 178 formerly free-running registers are clocked there as in
+  revision 3. On the routed netlists of revisions 4 and 5 this raises idle power over
+  the 10 % limit (``verification.rst``, "Revision 6"). None of the twelve
+  bench runs reads ``STATUS`` in that state. Revision 6 closes the case
+  ("Revision 6 clock gating").
+- The newest key of a window stays valid after the head has emitted it. Once
+  the head has passed 769 or more keys after it without a write (a long run
+  of filtered keys, for example), the key lies less than 256 ahead of the head
+  again and looks fresh, so the rule of "Release" that a passed key is pushed
+  as invalid does not hold. Each release tick then pushes that key, which in
+  revisions 4 to 6 holds the window gate open in idle, and within one
+  ``TIMEOUT`` release passes the empty slots up to it as lost. The accesses
+  that the core sends next lie behind the new head and leave as late records
+  or drop. By the RTL, a flush in that state takes the same key as its target.
+  This holds for every revision, and no bench run filters that many keys in a
+  row with release on (``verification.rst``, "Revision 6").
 - Two terms of revision 4's window gate enable, a full late register and a
   pending synchronization record, are needed only when such a record waits for
   credit in an otherwise empty window. No bench run builds that state, so

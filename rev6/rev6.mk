@@ -51,3 +51,120 @@ $(REV6_SYNTH_DIR)/$(TOP).v: $(REV6_SYNTH_DIR)/inputs.sha
 $(REV6_SYNTH_DIR)/counts.txt: $(REV6_SYNTH_DIR)/$(TOP).v scripts/cell_counts.py
 	python3 scripts/cell_counts.py $< > $@
 	tail -2 $@
+
+# SPARE CELLS
+# Equivalence compares revision 6's layout with its synthesis plus revision 5's spare cells,
+# entered by the same script, so that every spare keeps its name and clock in both netlists.
+REV6_SPARE_DIR := $(REV6_DIR)/spares
+
+$(REV6_SPARE_DIR)/inputs.sha: FORCE
+	@scripts/content_stamp $@ '$(PNR_VERSION)' $(REV6_SYNTH_DIR)/$(TOP).v $(REV6_SDC) rev5/flow/spare_netlist.tcl \
+	    rev5/flow/settings.tcl rev4/flow/settings.tcl flow/settings.tcl flow/setup.tcl
+
+$(REV6_SPARE_DIR)/$(TOP).v: $(REV6_SYNTH_DIR)/$(TOP).v $(REV6_SDC) $(REV6_SPARE_DIR)/inputs.sha
+	@mkdir -p $(@D)
+	@echo "revision 6 spare cells"
+	@env LAYOUT_DIR=$(@D) LAYOUT_NETLIST=$< LAYOUT_SDC=$(REV6_SDC) LAYOUT_HOOKS=rev5/flow/settings.tcl SPARE_NETLIST=$@ \
+	    $(PNR) -exit -no_splash -log $(@D)/spares.log rev5/flow/spare_netlist.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(@D)/spares.log; exit 1; }
+
+# METAL-ONLY ECO
+# The patch finder compares revision 5's routed netlist with revision 6's synthesis and maps the
+# difference onto spare cells. Each round then wires the plan into revision 5's routed database,
+# routes only the changed nets and extracts the wires anew.
+REV6_ECO_DIR := $(REV6_DIR)/eco
+REV6_PLAN := $(REV6_ECO_DIR)/plan.json
+REV6_ROUNDS := 1
+REV6_LAST := $(REV6_ECO_DIR)/round_$(lastword $(REV6_ROUNDS))
+REV6_HANDOFF_DIR ?= build/handoff/rev6
+REV6_ECO_VARS := LAYOUT_DIR=$(REV5_LAYOUT_DIR) LAYOUT_SDC=$(REV4_SDC) LAYOUT_HOOKS=rev5/flow/settings.tcl
+
+.PHONY: rev6 rev6-handoff
+
+$(REV6_PLAN): $(REV5_LAYOUT_DIR)/$(TOP).v $(REV6_SYNTH_DIR)/$(TOP).v rev6/eco/find_patch.py
+	@mkdir -p $(REV6_ECO_DIR)/logs
+	@echo "revision 6 patch plan"
+	@python3 -B rev6/eco/find_patch.py find --old $(REV5_LAYOUT_DIR)/$(TOP).v --new $(REV6_SYNTH_DIR)/$(TOP).v \
+	    --liberty $(SLOW_LIBS) $(MACRO_LIBS) --plan $@ --work $(REV6_ECO_DIR)/patch > $(REV6_ECO_DIR)/logs/plan.log 2>&1 \
+	    || { tail -30 $(REV6_ECO_DIR)/logs/plan.log; exit 1; }
+	@grep -E '^(PLAN|FIGURE)' $(REV6_ECO_DIR)/logs/plan.log || true
+
+$(REV6_ECO_DIR)/stamps/round.sha: FORCE
+	@scripts/content_stamp $@ '$(PNR_VERSION)' rev6/eco/metal_eco.tcl rev6/eco/apply_patch.tcl $(LAYOUT_COMMON) \
+	    rev5/flow/settings.tcl rev4/flow/settings.tcl $(REV4_SDC)
+
+$(REV6_ECO_DIR)/round_1.odb: $(REV5_LAYOUT_DIR)/8_finish.odb $(REV5_LAYOUT_DIR)/$(TOP).spef $(REV6_PLAN) \
+    $(REV6_ECO_DIR)/stamps/round.sha
+	@echo "revision 6 ECO round 1"
+	@env REV6_ECO_DIR=$(REV6_ECO_DIR) REV6_ROUND=1 REV6_PLAN=$(REV6_PLAN) REV6_INPUT_SPEF=$(REV5_LAYOUT_DIR)/$(TOP).spef \
+	    $(REV6_ECO_VARS) $(PNR) -exit -no_splash -log $(REV6_ECO_DIR)/logs/round_1.log rev6/eco/metal_eco.tcl \
+	    > /dev/null 2>&1 || { tail -30 $(REV6_ECO_DIR)/logs/round_1.log; exit 1; }
+	@cat $(REV6_ECO_DIR)/reports/round_1.txt
+	@python3 -B rev6/eco/wire_diff.py $(REV6_ECO_DIR)/round_1_before.def $(REV6_ECO_DIR)/round_1.def \
+	    --changed $(REV6_ECO_DIR)/reports/round_1_nets.txt > $(REV6_ECO_DIR)/reports/round_1_wires.txt
+	@grep -E '^(FIGURE|MOVED)' $(REV6_ECO_DIR)/reports/round_1_wires.txt
+
+# LAYOUT OF REVISION 6
+# The cells, the tree and the scan chains are revision 5's, so its chain record and floorplan serve.
+rev6: $(REV6_ECO_DIR)/$(TOP).gds
+
+$(REV6_ECO_DIR)/$(TOP).def: $(REV6_LAST).odb
+	cp $(REV6_LAST).def $@
+	cp $(REV6_LAST).v $(REV6_ECO_DIR)/$(TOP).v
+	cp $(REV6_LAST).spef $(REV6_ECO_DIR)/$(TOP).spef
+	cp $(REV5_LAYOUT_DIR)/scan_chains.txt $(REV5_LAYOUT_DIR)/4_pdn.def $(REV6_ECO_DIR)/
+
+$(REV6_ECO_DIR)/$(TOP).gds: $(REV6_ECO_DIR)/$(TOP).def flow/merge_gds.py
+	@echo "revision 6 GDS"
+	@$(PYTHON_EXE) flow/merge_gds.py --def $< --tech $(LAYOUT_PLATFORM)/KLayout/asap7.lyt \
+	    $(addprefix --lef ,$(LAYOUT_LEFS)) $(addprefix --gds ,$(LAYOUT_CELL_GDS)) \
+	    --allow-empty 'fake.*' --out $@ > $(REV6_ECO_DIR)/logs/merge_gds.log 2>&1 \
+	    || { tail -20 $(REV6_ECO_DIR)/logs/merge_gds.log; exit 1; }
+
+$(REV6_ECO_DIR)/$(TOP).png: $(REV6_ECO_DIR)/$(TOP).def flow/picture.tcl
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ \
+	    $(OPENROAD) -exit -no_splash -log $(REV6_ECO_DIR)/logs/picture.log flow/picture.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(REV6_ECO_DIR)/logs/picture.log; exit 1; }
+
+# HAND-OFF
+$(REV6_ECO_DIR)/$(TOP)_%.lib: $(REV6_ECO_DIR)/$(TOP).def $(LAYOUT_DIR)/stamps/views.sha
+	@echo "revision 6 views at $*"
+	@LAYOUT_DIR=$(REV6_ECO_DIR) LAYOUT_SDC=$(REV4_SDC) LAYOUT_HOOKS=rev5/flow/settings.tcl VIEW_STAGE=$(notdir $(REV6_LAST)) \
+	    VIEW_CORNER=$* VIEW_REVISION=6 $(PNR) -exit -no_splash -log $(REV6_ECO_DIR)/logs/views_$*.log flow/views.tcl \
+	    > /dev/null 2>&1 || { tail -30 $(REV6_ECO_DIR)/logs/views_$*.log; exit 1; }
+
+$(REV6_ECO_DIR)/$(TOP).lef: $(REV6_ECO_DIR)/$(TOP)_slow.lib ;
+
+rev6-handoff: $(REV6_ECO_DIR)/$(TOP).gds $(REV6_ECO_DIR)/$(TOP).lef $(REV6_ECO_DIR)/$(TOP)_slow.lib $(REV6_ECO_DIR)/$(TOP)_fast.lib
+	@mkdir -p $(REV6_HANDOFF_DIR)
+	cp $(REV6_ECO_DIR)/$(TOP).gds $(REV6_ECO_DIR)/$(TOP).lef $(REV6_ECO_DIR)/$(TOP)_slow.lib $(REV6_ECO_DIR)/$(TOP)_fast.lib \
+	    $(REV6_ECO_DIR)/$(TOP).v $(REV6_ECO_DIR)/$(TOP).spef $(REV6_ECO_DIR)/$(TOP).def $(REV6_HANDOFF_DIR)/
+	cp $(REV6_ECO_DIR)/views_slow.sdc $(REV6_HANDOFF_DIR)/$(TOP)_views.sdc
+	cp constraints/func.sdc constraints/shift.sdc $(REV6_HANDOFF_DIR)/
+
+# OWN CHECKS
+# The parked-window check must fail on revision 5's routed netlist and pass on revision 6's, so
+# the pair is judged together.
+REV6_CHECKS := four-state scan-shift idle-power clock-report vt-mix floorplan
+REV6_CHECK_VARS := LAYOUT_DIR=$(REV6_ECO_DIR) CLOCK_PERIOD_NS=$(REV6_PERIOD_NS) DESIGN_JSON=$(REV6_JSON) \
+    IDLE_LIMIT_PCT=10 SPARE_AUDIT=--tracks
+
+.PHONY: rev6-checks idle-case-pair
+
+rev6-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory -k $(REV6_CHECKS) $(REV6_CHECK_VARS) || status=1; \
+	$(MAKE) --no-print-directory rev6-gate-checks || status=1; \
+	$(MAKE) --no-print-directory idle-case-pair || status=1; \
+	exit $$status
+
+idle-case-pair:
+	@mkdir -p $(CHECK_OUT)
+	@if $(MAKE) --no-print-directory idle-case LAYOUT_DIR=$(REV5_LAYOUT_DIR) CLOCK_PERIOD_NS=$(REV6_PERIOD_NS) \
+	    DESIGN_JSON=$(REV5_JSON) CHECK_OUT=$(CHECK_OUT)/rev5_case > $(CHECK_OUT)/idle_case_rev5.log 2>&1; then \
+	    echo "idle-case: revision 5's netlist passed, so the check cannot see the case"; echo FAIL; exit 1; \
+	fi
+	@grep -E '^(FIGURE|FAIL)' $(CHECK_OUT)/idle_case_rev5.log | sed 's/^/revision 5: /'
+	$(MAKE) --no-print-directory idle-case LAYOUT_DIR=$(REV6_ECO_DIR) CLOCK_PERIOD_NS=$(REV6_PERIOD_NS) DESIGN_JSON=$(REV6_JSON)
+
+include rev6/checks.mk
