@@ -132,6 +132,13 @@ ci-rev4-bench: rev4-sources
 ci-rev4-gate-checks: rev4-sources
 	$(MAKE) --no-print-directory gate-checks DESIGN_JSON=$(REV4_JSON) CLOCK_PERIOD_NS=$(REV4_PERIOD_NS)
 
+# Revision 6 changes two gate enables, which show at no port, so CI draws its mutants as well.
+ci-rev6-bench: rev6-sources
+	$(SIGNOFF) run $(CONFIG_REV6) --only lock,design,bench,mutants --out build/ci/so-rev6-bench
+
+ci-rev6-gate-checks: rev6-sources
+	$(MAKE) --no-print-directory rev6-gate-checks CHECK_OUT=build/ci/checks-rev6
+
 ci-early: $(PLACED_DEF)
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) --out build/ci/so-early
 

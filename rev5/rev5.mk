@@ -21,7 +21,7 @@ $(REV5_SYNTH_DIR)/$(TOP).v: $(REV4_SYNTH_DIR)/$(TOP).v $(REV4_SDC) $(REV5_SYNTH_
 	    $(PNR) -exit -no_splash -log $(@D)/spares.log rev5/flow/spare_netlist.tcl > /dev/null 2>&1 \
 	    || { tail -20 $(@D)/spares.log; exit 1; }
 
-.PHONY: rev5 rev5-layout rev5-handoff rev5-checks
+.PHONY: rev5 rev5-layout rev5-handoff rev5-checks rev5-spare-report
 
 rev5: rev5-layout
 
@@ -35,3 +35,11 @@ rev5-handoff: rev5-layout
 rev5-checks:
 	@$(MAKE) --no-print-directory -k own-checks LAYOUT_DIR=$(REV5_LAYOUT_DIR) CLOCK_PERIOD_NS=$(REV4_PERIOD_NS) \
 	    DESIGN_JSON=$(REV5_JSON) IDLE_LIMIT_PCT=10 SPARE_AUDIT=--expect-unused
+
+# SPARE REPORT
+# A record, not a check: the spares by type and cluster with their reach and the free tracks over
+# them, and their power from sign-off's run and from the power breakdown's idle window.
+rev5-spare-report:
+	python3 -B scripts/spare_report.py $(REV5_LAYOUT_DIR)/$(TOP).def --chains $(REV5_LAYOUT_DIR)/scan_chains.txt \
+	    --expect-unused --tracks --power build/signoff/$(TOP)_rev5/power/instances.tsv \
+	    --idle-power build/checks/rev5/power_breakdown/idle_instances.txt

@@ -28,6 +28,9 @@ step rev4-bench make ci-rev4-bench
 step gate-checks make gate-checks
 step rev4-gate-checks make ci-rev4-gate-checks
 step rev4-gate-proof make rev4-gate-proof
+step rev6-bench make ci-rev6-bench
+step rev6-gate-checks make ci-rev6-gate-checks
+step rev6-gate-proof make rev6-gate-proof
 step synthesis make synth
 step placement make layout-place
 step equivalence make equivalence-placed

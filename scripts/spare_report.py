@@ -251,15 +251,22 @@ def main():
     for option, label in ((arguments.power, "full_load"), (arguments.idle_power, "idle")):
         if option is None:
             continue
+        # Either sign-off's instances.tsv or the instance report of the power breakdown.
         spare_w = total_w = 0.0
         with open(option) as handle:
-            header = handle.readline().split("\t")
-            column = header.index("total_w")
+            header = handle.readline()
+            column = header.rstrip("\n").split("\t").index("total_w") if "total_w" in header else None
             for line in handle:
-                fields = line.rstrip("\n").split("\t")
-                watts = float(fields[column])
+                if column is not None:
+                    fields = line.rstrip("\n").split("\t")
+                    name, watts = fields[0], float(fields[column])
+                else:
+                    fields = line.split()
+                    if len(fields) != 5 or not re.match(r"^-?\d", fields[0]):
+                        continue
+                    name, watts = fields[4], float(fields[3])
                 total_w += watts
-                if SPARE.match(fields[0]):
+                if SPARE.match(name):
                     spare_w += watts
         print(f"FIGURE spare_power_{label}_uw {1e6 * spare_w:.2f} of {1e3 * total_w:.3f} mW")
 

@@ -100,5 +100,5 @@ needs = ["build/rev5/layout/binnacle_dtu.def"]
 name = "floorplan_spare_tie_missing"
 build = '''sed -i "/^    - spare_c03_tielo TIELOx1_ASAP7_75t_L/,/;/d" build/rev5/layout/binnacle_dtu.def'''
 command = "make floorplan LAYOUT_DIR=build/rev5/layout LAYOUT_DEF=build/rev5/layout/binnacle_dtu.def SPARE_AUDIT=--expect-unused"
-says = "spare_c03"
+says = "spare_c03: no tielo cell"
 needs = ["build/rev5/layout/binnacle_dtu.def", "build/rev5/layout/4_pdn.def", "build/rev5/layout/scan_chains.txt"]
