@@ -69,9 +69,11 @@ $(REV6_SPARE_DIR)/$(TOP).v: $(REV6_SYNTH_DIR)/$(TOP).v $(REV6_SDC) $(REV6_SPARE_
 	    || { tail -20 $(@D)/spares.log; exit 1; }
 
 # METAL-ONLY ECO
-# The patch finder compares revision 5's routed netlist with revision 6's synthesis and maps the
-# difference onto spare cells. Each round then wires the plan into revision 5's routed database,
-# routes only the changed nets and extracts the wires anew.
+# The plan rewires the cells that start each window's early pass enable in revision 5's routed
+# netlist, with new inputs from spare gates (rev6/eco/idle_fix_plan.py). The patched netlist must
+# prove equal to revision 6's synthesis at every compare point, and the unpatched one must not,
+# before any wire changes. Each round wires the plan into revision 5's routed database, routes only
+# the changed nets and extracts the wires anew.
 REV6_ECO_DIR := $(REV6_DIR)/eco
 REV6_PLAN := $(REV6_ECO_DIR)/plan.json
 REV6_ROUNDS := 1
@@ -79,15 +81,27 @@ REV6_LAST := $(REV6_ECO_DIR)/round_$(lastword $(REV6_ROUNDS))
 REV6_HANDOFF_DIR ?= build/handoff/rev6
 REV6_ECO_VARS := LAYOUT_DIR=$(REV5_LAYOUT_DIR) LAYOUT_SDC=$(REV4_SDC) LAYOUT_HOOKS=rev5/flow/settings.tcl
 
-.PHONY: rev6 rev6-handoff
+.PHONY: rev6 rev6-handoff rev6-plan
 
-$(REV6_PLAN): $(REV5_LAYOUT_DIR)/$(TOP).v $(REV6_SYNTH_DIR)/$(TOP).v rev6/eco/find_patch.py
+rev6-plan: $(REV6_PLAN)
+
+$(REV6_PLAN): $(REV5_LAYOUT_DIR)/$(TOP).v $(REV6_SYNTH_DIR)/$(TOP).v rev6/eco/idle_fix_plan.py rev6/eco/patch_proof.py
 	@mkdir -p $(REV6_ECO_DIR)/logs
 	@echo "revision 6 patch plan"
-	@python3 -B rev6/eco/find_patch.py find --old $(REV5_LAYOUT_DIR)/$(TOP).v --new $(REV6_SYNTH_DIR)/$(TOP).v \
-	    --liberty $(SLOW_LIBS) $(MACRO_LIBS) --plan $@ --work $(REV6_ECO_DIR)/patch > $(REV6_ECO_DIR)/logs/plan.log 2>&1 \
+	@python3 -B rev6/eco/idle_fix_plan.py --old $(REV5_LAYOUT_DIR)/$(TOP).v --new $(REV6_SYNTH_DIR)/$(TOP).v \
+	    --liberty $(SLOW_LIBS) $(MACRO_LIBS) --plan $@.tmp > $(REV6_ECO_DIR)/logs/plan.log 2>&1 \
 	    || { tail -30 $(REV6_ECO_DIR)/logs/plan.log; exit 1; }
-	@grep -E '^(PLAN|FIGURE)' $(REV6_ECO_DIR)/logs/plan.log || true
+	@python3 -B rev6/eco/patch_proof.py check --old $(REV5_LAYOUT_DIR)/$(TOP).v --new $(REV6_SYNTH_DIR)/$(TOP).v \
+	    --liberty $(SLOW_LIBS) $(MACRO_LIBS) --plan $@.tmp --work $(REV6_ECO_DIR)/proof > $(REV6_ECO_DIR)/logs/plan_check.log 2>&1 \
+	    || { tail -30 $(REV6_ECO_DIR)/logs/plan_check.log; exit 1; }
+	@grep -E '^PLAN' $(REV6_ECO_DIR)/logs/plan.log
+	@grep -E '^ *(proof|CHECK)' $(REV6_ECO_DIR)/logs/plan_check.log
+	@if python3 -B rev6/eco/patch_proof.py check --old $(REV5_LAYOUT_DIR)/$(TOP).v --new $(REV6_SYNTH_DIR)/$(TOP).v \
+	    --liberty $(SLOW_LIBS) $(MACRO_LIBS) --work $(REV6_ECO_DIR)/proof_unpatched > $(REV6_ECO_DIR)/logs/unpatched_check.log 2>&1; then \
+	    echo "revision 5's netlist unpatched passed the proof, so the proof cannot see the change"; exit 1; \
+	fi
+	@grep -E '^ *proof' $(REV6_ECO_DIR)/logs/unpatched_check.log | sed 's/^ */unpatched /'
+	@mv $@.tmp $@
 
 $(REV6_ECO_DIR)/stamps/round.sha: FORCE
 	@scripts/content_stamp $@ '$(PNR_VERSION)' rev6/eco/metal_eco.tcl rev6/eco/apply_patch.tcl $(LAYOUT_COMMON) \
