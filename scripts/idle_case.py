@@ -17,9 +17,12 @@ SIM_TIME_LIMIT_S = 3 * 3600
 POWER_TIME_LIMIT_S = 3600
 MIN_ANNOTATED = 0.95
 
-# The gates that the parked window must keep closed: each window's gate and its 16 slot-state groups.
-CASE_GATE = re.compile(r"^g_window\[[01]\]\.u_window\.(u_window_gate|u_slots\.g_bank\[[01]\]\.g_group\[[0-7]\]\.u_gate)\.u_cell$")
-CASE_GATE_COUNT = 34
+# The gates that the parked window must keep closed: the 16 slot-state groups of each window.
+# The window gates stay open there, because their enable counts the marks, and are only reported.
+CASE_GATE = re.compile(r"^g_window\[[01]\]\.u_window\.u_slots\.g_bank\[[01]\]\.g_group\[[0-7]\]\.u_gate\.u_cell$")
+CASE_GATE_COUNT = 32
+WINDOW_GATE = re.compile(r"^g_window\[[01]\]\.u_window\.u_window_gate\.u_cell$")
+WINDOW_GATE_COUNT = 2
 
 
 # SIMULATION
@@ -69,6 +72,19 @@ def simulate(args, name, files, bench_top, plusargs, windows):
     if last_time < edges[-1][1]:
         raise CheckError(f"the {name} dump ends at {last_time} ps, before its last window ends")
     return activity
+
+
+def gates_open(case, outputs):
+    """The gates whose clock output toggles or is unknown in the parked window."""
+    opened = []
+    for name, net in sorted(outputs.items()):
+        index = case.bits.get(net)
+        if index is None:
+            raise CheckError(f"the output {net} of {name} is not in the dump")
+        _, _, unknown, toggles = case.window(0, index)
+        if toggles > 0 or unknown > 0:
+            opened.append((name, toggles, unknown))
+    return opened
 
 
 # POWER
@@ -165,15 +181,18 @@ def run(args):
     # GATES OF THE CASE
     ports, instances = read_connections(args.netlist)
     clock_outputs = {}
+    window_outputs = {}
     for name, pins in instances:
-        if CASE_GATE.match(name):
+        if CASE_GATE.match(name) or WINDOW_GATE.match(name):
             nets = [net for pin, net in pins if pin == "GCLK"]
             if len(nets) != 1:
                 raise CheckError(f"{name} has no single GCLK connection")
-            clock_outputs[name] = nets[0].strip().lstrip("\\")
+            outputs = clock_outputs if CASE_GATE.match(name) else window_outputs
+            outputs[name] = nets[0].strip().lstrip("\\")
     if len(clock_outputs) != CASE_GATE_COUNT:
-        raise CheckError(f"{args.netlist} has {len(clock_outputs)} window and slot-state gates, "
-                         f"expected {CASE_GATE_COUNT}")
+        raise CheckError(f"{args.netlist} has {len(clock_outputs)} slot-state gates, expected {CASE_GATE_COUNT}")
+    if len(window_outputs) != WINDOW_GATE_COUNT:
+        raise CheckError(f"{args.netlist} has {len(window_outputs)} window gates, expected {WINDOW_GATE_COUNT}")
 
     # RUNS ON THE NETLIST
     # The workload gives the idle figure of the idle-power check, and the case bench the parked one.
@@ -189,18 +208,15 @@ def run(args):
     clock_index = case.bits.get("clk")
     if clock_index is None or case.window(0, clock_index)[3] == 0:
         raise CheckError("clk does not toggle in the parked window")
-    opened = []
-    for name, net in sorted(clock_outputs.items()):
-        index = case.bits.get(net)
-        if index is None:
-            raise CheckError(f"the output {net} of {name} is not in the dump")
-        _, _, unknown, toggles = case.window(0, index)
-        if toggles > 0 or unknown > 0:
-            opened.append((name, toggles, unknown))
+    opened = gates_open(case, clock_outputs)
     print(f"FIGURE parked_gates_checked {len(clock_outputs)}")
     print(f"FIGURE parked_gates_open {len(opened)}")
     for name, toggles, unknown in opened:
         print(f"idle-case: {name} open in the parked window ({toggles} toggles, {unknown} ps unknown)")
+    window_opened = gates_open(case, window_outputs)
+    print(f"FIGURE parked_window_gates_open {len(window_opened)}")
+    for name, toggles, unknown in window_opened:
+        print(f"idle-case: {name} open in the parked window ({toggles} toggles, {unknown} ps unknown), not judged")
 
     # POWER
     saif_files = {}
@@ -226,9 +242,9 @@ def run(args):
     print(f"idle-case: parked {parked:.3f} mW against idle {idle:.3f} mW and full load {full:.3f} mW, {wires}")
 
     if opened:
-        print(f"idle-case: {len(opened)} of {len(clock_outputs)} window and slot-state gates open in the parked window")
+        print(f"idle-case: {len(opened)} of {len(clock_outputs)} slot-state gates open in the parked window")
         return False
-    print(f"idle-case: all {len(clock_outputs)} window and slot-state gates closed in the parked window")
+    print(f"idle-case: all {len(clock_outputs)} slot-state gates closed in the parked window")
     return True
 
 

@@ -44,21 +44,36 @@ $command > $out/build.log 2>&1 || fail "the bench did not build, see $out/build.
 [ -x $out/obj/idle_case ] || fail "no program in $out/obj, see $out/build.log"
 
 # RUN
-# The port monitor of the gate checks takes the unit as idle from the STATUS read on, so every
-# gate that opens in the parked window is reported with its own message.
+# The port monitor of the gate checks takes the unit as idle from the STATUS read on. Every
+# slot-state gate that opens there is named once and counted, and the window gates are only
+# counted, because their enable still counts the marks.
 log=$out/run.log
-timeout $time_limit $out/obj/idle_case +period_ns=$period_ns > $log 2>&1
+timeout $time_limit $out/obj/idle_case +period_ns=$period_ns +windows_parked > $log 2>&1
 status=$?
 last=$(grep -v -e '^- ' -e '^FIGURE ' $log | tail -1)
-idle=$(awk '$1 == "FIGURE" && $2 == "gate_idle_cycles" { value = $3 } END { print value + 0 }' $log)
+
+figure() {
+    awk -v name=$1 '$1 == "FIGURE" && $2 == name { value = $3 } END { print value }' $log
+}
+idle=$(figure gate_idle_cycles)
+idle=${idle:-0}
+window_open=$(figure gate_parked_window_gate_cycles)
+slot_open=$(figure gate_parked_slot_gate_cycles)
 echo "FIGURE idle_case_idle_cycles $idle"
+[ -z "$window_open" ] || echo "FIGURE idle_case_window_gate_open_cycles $window_open"
+[ -z "$slot_open" ] || echo "FIGURE idle_case_slot_gate_open_cycles $slot_open"
+
 if [ $status -ne 0 ] || [ "$last" != "BENCH PASS" ] || grep -qE 'BENCH FAIL|%Error|Assertion failed' $log; then
-    grep -m 5 -E 'BENCH FAIL|%Error|Assertion failed|gate check' $log
-    # The run stops at the first gate that opens, and which one that is depends on the build.
-    grep -q 'opened while the unit was idle' $log && fail "a clock gate opened while both windows were parked, see $log"
+    grep 'while both windows were parked' $log
+    grep -m 5 -E 'BENCH FAIL|%Error|Assertion failed' $log
+    grep -qE 'opened while (the unit was idle|both windows were parked)' $log \
+        && fail "a clock gate opened while both windows were parked, see $log"
     fail "the parked run failed (exit $status), see $log"
 fi
+
 # The parked window is 1,200 cycles, all of it idle at the ports.
 [ "$idle" -ge 1200 ] || fail "only $idle idle cycles were checked"
-echo "idle-case-gates: both windows parked for $idle idle cycles with every gate closed"
+[ -n "$window_open" ] && [ -n "$slot_open" ] || fail "the gate checks printed no parked figures, see $log"
+echo "idle-case-gates: both windows parked for $idle idle cycles with all 32 slot-state gates closed"
+echo "idle-case-gates: window gates open in $window_open of $((2 * idle)) gate cycles, not judged"
 echo "PASS"

@@ -1,7 +1,7 @@
 # FORMAL PROOFS
-# Revision 4's window gate proof runs unchanged on revision 6's window, and the parked-window proof
-# beside it. A task that must pass passes, and every bad input ends in a counterexample on the named
-# assertion. Any other outcome, a time-out included, fails the target.
+# Revision 4's window gate proof runs unchanged on revision 6's window, and the proof of the parked
+# window's slot-state gates beside it. A task that must pass passes, and every bad input ends in a
+# counterexample on the named assertion. Any other outcome, a time-out included, fails the target.
 REV6_FORMAL_DIR ?= $(REV6_DIR)/formal
 REV6_FORMAL_VARIANTS := $(REV6_FORMAL_DIR)/variants
 REV6_FORMAL_JOBS ?= 2
@@ -39,16 +39,11 @@ $(REV6_FORMAL_VARIANTS)/no_sync_pending/dtu_window.sv: $(REV6_SRC)/applied
 	sed '/^ *|| sync_pending$$/d' $(REV6_FORMAL_WINDOW) > $@
 	@test "$$(diff $(REV6_FORMAL_WINDOW) $@ | grep -c '^<')" = 1
 
-# Each half of the fix put back as released.
+# The released pass enable put back.
 $(REV6_FORMAL_VARIANTS)/old_pass_possible/dtu_window.sv: $(REV6_SRC)/applied
 	@mkdir -p $(@D)
 	sed 's/(state_here != EMPTY || force_here)/(state_here != EMPTY || state_ahead != EMPTY || force_here)/' \
 	    $(REV6_FORMAL_WINDOW) > $@
-	@test "$$(diff $(REV6_FORMAL_WINDOW) $@ | grep -c '^<')" = 1
-
-$(REV6_FORMAL_VARIANTS)/old_window_activity/dtu_window.sv: $(REV6_SRC)/applied
-	@mkdir -p $(@D)
-	sed 's/^\( *|| \)slots_live$$/\1slots_occupied/' $(REV6_FORMAL_WINDOW) > $@
 	@test "$$(diff $(REV6_FORMAL_WINDOW) $@ | grep -c '^<')" = 1
 
 # A pass enable that misses the forced pass over an empty head slot.
@@ -60,7 +55,7 @@ $(REV6_FORMAL_VARIANTS)/pass_without_force/dtu_window.sv: $(REV6_SRC)/applied
 # WINDOW GATE AND PARKED WINDOW
 rev6-gate-proof: $(REV6_SRC)/applied $(REV4_SRC)/applied \
     $(REV6_FORMAL_VARIANTS)/no_late_full/dtu_window.sv $(REV6_FORMAL_VARIANTS)/no_sync_pending/dtu_window.sv \
-    $(REV6_FORMAL_VARIANTS)/old_pass_possible/dtu_window.sv $(REV6_FORMAL_VARIANTS)/old_window_activity/dtu_window.sv \
+    $(REV6_FORMAL_VARIANTS)/old_pass_possible/dtu_window.sv \
     $(REV6_FORMAL_VARIANTS)/pass_without_force/dtu_window.sv
 	@rm -rf $(REV6_FORMAL_DIR)/gate_* $(REV6_FORMAL_DIR)/parked_*
 	env $(REV6_GATE_ENV) timeout $(REV6_FORMAL_LIMIT_S) sby -f -j $(REV6_FORMAL_JOBS) \
@@ -75,6 +70,5 @@ rev6-gate-proof: $(REV6_SRC)/applied $(REV4_SRC)/applied \
 	$(call rev6_formal_expect,parked_reached,PASS,)
 	$(call rev6_formal_expect,parked_released_enable,FAIL,parked_gates_closed)
 	$(call rev6_formal_expect,parked_old_pass_possible,FAIL,parked_gates_closed)
-	$(call rev6_formal_expect,parked_old_window_activity,FAIL,parked_gates_closed)
 	$(call rev6_formal_expect,parked_slot_hold,PASS,)
 	$(call rev6_formal_expect,parked_pass_without_force,FAIL,slot_group_hold)

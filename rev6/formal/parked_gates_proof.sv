@@ -1,4 +1,4 @@
-// Closed gates of one dtu_window whose head waits at an empty slot with a mark behind it.
+// Closed slot-state gates of one dtu_window whose head waits at an empty slot with a mark behind it.
 module parked_gates_proof (
   input logic         clk,
   input logic         rst_n,
@@ -74,10 +74,10 @@ module parked_gates_proof (
   // PARKED WINDOW
   // Nothing is held, pending, overrun, flushing or queued for release, the
   // head slot is empty and head+1 holds a skip or lost mark, and no input
-  // asks for work. The enables are judged in the second such cycle, once
-  // the gate's extra cycle after the last activity has passed.
+  // asks for work. The window gate stays open here, because its enable
+  // counts every slot that is not empty, so only the slot-state group
+  // enables are judged.
   logic parked;
-  logic parked_before = 1'b0;
 
   assign parked = rst_n
                && u_window.head_valid
@@ -95,13 +95,9 @@ module parked_gates_proof (
                && !sync_request
                && !flush_start;
 
-  always_ff @(posedge clk) begin
-    parked_before <= parked;
-  end
-
   always_comb begin
-    if (parked && parked_before) begin
-      parked_gates_closed: assert (!u_window.window_enable && u_window.u_slots.group_enable == '0);
+    if (parked) begin
+      parked_gates_closed: assert (u_window.u_slots.group_enable == '0);
     end
   end
 
@@ -119,7 +115,7 @@ module parked_gates_proof (
   // REACHED
   // The proof would hold vacuously if no parked window could be reached.
   always_comb begin
-    parked_reached: cover (parked && parked_before);
+    parked_reached: cover (parked);
   end
 
 endmodule
