@@ -653,7 +653,12 @@ need.
   groups and the slot term of the window gate enable. In gates this is a
   multiplexer of the two banks' empty flags by the head key, an AND with the
   valid head, an OR with the forced pass and a three-input AND-OR into the
-  window term, about 6 to 10 gates a window. The plan carries it.
+  window term, about 6 to 10 gates a window. The plan carries the gates, but
+  revision 6 showed that only the pass enable can be made so (three spare
+  gates in all). The window term must settle at the window gate by about
+  900 ps at SS, and the slot states at the head arrive at 750 to 820 ps, so
+  two or three spare gates after them miss the gate's setup check (revision
+  6's run record, ``runs/n2_revision6.rst``).
 - A narrower or wider enable of one clock gate is one or two gates between
   the enable logic and the gate's ENA pin. The plan carries it, and a gate
   that needs a register of its own takes a spare flip-flop behind a spare

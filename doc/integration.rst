@@ -165,28 +165,40 @@ with the ones it has just built.
      - revision 2
      - revision 3
      - revision 4
+     - revision 5
+     - revision 6
    * - LEF abstract
      - ``views/rev1/binnacle_dtu.lef``
      - ``views/rev2/binnacle_dtu.lef``
      - ``views/rev3/binnacle_dtu.lef``
      - ``views/rev4/binnacle_dtu.lef``
+     - ``views/rev5/binnacle_dtu.lef``
+     - ``views/rev6/binnacle_dtu.lef``
    * - Liberty, SS (0.63 V, 100 C)
      - ``views/rev1/binnacle_dtu_slow.lib``
      - ``views/rev2/binnacle_dtu_slow.lib``
      - ``views/rev3/binnacle_dtu_slow.lib``
      - ``views/rev4/binnacle_dtu_slow.lib``
+     - ``views/rev5/binnacle_dtu_slow.lib``
+     - ``views/rev6/binnacle_dtu_slow.lib``
    * - Liberty, FF
      - ``views/rev1/binnacle_dtu_fast.lib``
      - ``views/rev2/binnacle_dtu_fast.lib``
      - ``views/rev3/binnacle_dtu_fast.lib``
      - ``views/rev4/binnacle_dtu_fast.lib``
+     - ``views/rev5/binnacle_dtu_fast.lib``
+     - ``views/rev6/binnacle_dtu_fast.lib``
    * - written from
      - ``build/layout/8_finish.odb``
      - ``build/eco/round_1.odb``
      - ``build/rev3/eco/round_1.odb``
      - ``build/rev4/layout/8_finish.odb``
+     - ``build/rev5/layout/8_finish.odb``
+     - ``build/rev6/eco/round_1.odb``
    * - ``clk`` in the timing models
      - 925.9 ps
+     - 888.9 ps
+     - 888.9 ps
      - 888.9 ps
      - 888.9 ps
      - 888.9 ps
@@ -195,16 +207,22 @@ with the ones it has just built.
      - the same, read after ``set clk_period 888.9``
      - as revision 2
      - as revision 2
+     - as revision 2
+     - as revision 2
    * - make target
      - ``make layout-handoff``
      - ``make eco-handoff``
      - ``make rev3-handoff``
      - ``make rev4-handoff``
+     - ``make rev5-handoff``
+     - ``make rev6-handoff``
    * - all views gathered in
      - ``build/handoff/rev1``
      - ``build/handoff/rev2``
      - ``build/handoff/rev3``
      - ``build/handoff/rev4``
+     - ``build/handoff/rev5``
+     - ``build/handoff/rev6``
 
 ``make views`` copies the LEF and Liberty of every revision into ``views/``.
 The gathered folders also hold the GDS (kit cells and macros merged), the
@@ -256,6 +274,30 @@ pins to these figures, which means about 130 ps more delay in front of the
 ``clk`` pin at SS than revision 3 took, or the block's registers clock that
 much earlier than their neighbours. The clock-to-output arcs are shorter by
 about the same amount (``atb_valid`` 348.8 against 521.7 ps at SS).
+
+Revision 5 has revision 4's synthesized netlist, function, registers and port
+budgets, laid out anew with 444 spare cells in the base layers (floorplan
+note, "Revision 5: spare cells"). Its outline, pins, pin shapes and pin order
+are read from revision 4's layout and the macros stand where they stood, so
+its LEF equals revision 4's apart from the first line, and it swaps in for
+revision 4 without a floorplan change. Its new placement and tree move the
+clock-tree paths of the timing models: ``clk`` 202.7 and 243.9 ps at SS and
+128.3 and 154.9 ps at FF (revision 4: 191.0, 238.0, 122.0 and 148.6 ps), and
+``reg_clk`` 106.5 and 120.1 ps at SS and 65.9 and 79.2 ps at FF (revision 4:
+91.2, 103.3, 55.8 and 66.0 ps). The chip's clock tree must be balanced to
+these figures again, about 12 ps less in front of ``clk`` and 15 ps less in
+front of ``reg_clk`` at SS. ``atb_valid`` leaves 365.8 ps after ``clk`` at SS
+at the smallest load and transition.
+
+Revision 6 is revision 5 with its base layers unchanged: the same cells in the
+same places and the same clock tree, with three spare gates wired into the
+early pass enables of the two windows. Only the masks of M1 to M7 and V1 to V6
+change. M8, M9, V7 and V8, the power grid and every cell layer are revision
+5's. Its LEF and both timing models equal revision 5's apart from their first
+lines, so it swaps in for revision 5 with no change at the top. At the ports
+and registers revision 6 behaves as revisions 4 and 5; only the slot-state
+clock gates of a parked window stay closed (specification, "Revision 6 clock
+gating").
 
 Sign-off status
 ---------------

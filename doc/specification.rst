@@ -938,8 +938,9 @@ head waits at an empty slot and the next slot holds a skip or lost mark, the
 slot-state groups of the head and head+1 are clocked every cycle until an
 access fills the head slot, the unit restarts or ``rst_n`` is asserted. Their
 enable is formed early from the two slot states alone, and ``STATUS.idle``
-does not count marks. Revision 6 closes these gates ("Revision 6 clock
-gating").
+does not count marks. From revision 4 on, the window gate is open in that
+state as well. Revision 6 closes the slot-state gates and leaves the window
+gate open ("Revision 6 clock gating").
 
 Idle standard-cell power, with the unit enabled, must be at most 15% of
 the full-load standard-cell power, both taken at the same corner and clock,
@@ -1007,9 +1008,9 @@ flip-flop of each window.
 Revision 6 clock gating
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Revision 6 has revision 4's function and closes the gates of a parked window,
-one whose head waits at an empty slot while the next slot holds a skip or lost
-mark. Two enables of each window change, and nothing else.
+Revision 6 has revision 4's function and closes the slot-state gates of a
+parked window, one whose head waits at an empty slot while the next slot holds
+a skip or lost mark. One enable of each window changes, and nothing else.
 
 .. list-table::
    :header-rows: 1
@@ -1020,10 +1021,6 @@ mark. Two enables of each window change, and nothing else.
    * - early pass enable of the head's slot-state groups (``pass_possible``)
      - head valid, and the head slot or head+1 not empty, or a forced pass due
      - head valid, and the head slot not empty or a forced pass due
-   * - slot term of the window activity
-     - any slot not empty (``slots_occupied``)
-     - any slot not empty, except while the head is valid, its slot is empty,
-       no forced pass is due and head+1 holds no record (``slots_live``)
 
 A forced pass is due while the window is overrun with records held, in release
 before its target, or in a flush before its target (``force_here``).
@@ -1033,24 +1030,28 @@ empty head slot is passed only by a forced pass. The state of head+1 therefore
 never decides whether a group must be clocked. The dropped term only opened
 the head's two groups in every cycle of a parked window.
 
-While the head waits at an empty slot with no forced pass due, no register
-under the window gate changes because of the slots. Every event that ends the
-wait opens the gate by a term of its own: an access at C2, a restart or reset,
-a release, flush or overrun, a full bank buffer or late register, a drop count
-or a synchronization request. A record held at head+1 keeps the gate open,
-because the flag that skips its repeated bank read follows the credit.
+The window gate keeps revision 4's enable, in which every slot that is not
+empty counts as activity (``slots_occupied``). A parked window therefore still
+holds its window gate open, and the 180 flip-flops under that gate are clocked
+in every cycle of it, as in revisions 4 and 5. With a parked window and the
+rest of the unit idle, all 16 slot-state groups of that window are closed, and
+the window gate is the only gate open.
 
-With a parked window and the rest of the unit idle, the window gate and all 16
-slot-state groups of that window are therefore closed, and only the ungated
-flip-flops, the tree above the gates and the branches to the leaf gates
-toggle, as in every other idle state. The one exception is a stale newest key
-("Known weaknesses").
+The window term stays as it was, because the window gate stands near the clock
+root and its enable must settle by about 900 ps at SS, while the slot states
+at the head (``state_here``, a 128-to-1 multiplexer) arrive at 750 to 820 ps
+in revision 5's layout. A trial that built the parked-head condition and its
+gating logic from 44 spare cells missed the window gate's setup check by 210
+ps (``runs/n2_revision6.rst``). A registered form would put a new flip-flop
+behind the window gate, where revision 4's window gate proof counts 33, and
+would give revision 6's synthesized netlist, the reference of the equivalence
+check, a register under another name and clock gate than the spare flip-flop
+that carries it. It is not made in this release.
 
-The window enable now reads the slot states at the head and the forced-pass
-term, which the slot-state group enables read already. It is no longer built
-from registers alone, so its setup at the root gate must be met like that of
-the group gates, the worst of which had about 50 ps of slack at SS after
-routing in revision 4.
+``state_here``, ``state_ahead`` and ``force_here`` are kept as nets in
+synthesis, so that the ECO finds them by name. The idle power of a parked
+window in revision 6 is measured on the routed netlist by ``make idle-case``
+(``verification.rst``, "Parked window on a netlist").
 
 Scan
 ----
@@ -1416,13 +1417,17 @@ Known weaknesses
 - In revisions 1 to 5, a window whose head waits at an empty slot with a skip
   or lost mark in the next slot keeps two slot-state gates open in idle (see
   "Clocking and clock gating"). Idle power then rises by those groups' clock
-  power until an access fills the slot. In revisions 4 and 5 the same state
+  power until an access fills the slot. From revision 4 on the same state
   also holds the window gate open, since a mark makes a slot occupied, so the
   window's 178 formerly free-running registers are clocked there as in
-  revision 3. On the routed netlists of revisions 4 and 5 this raises idle power over
-  the 10 % limit (``verification.rst``, "Revision 6"). None of the twelve
-  bench runs reads ``STATUS`` in that state. Revision 6 closes the case
-  ("Revision 6 clock gating").
+  revision 3. On the routed netlists of revisions 4 and 5 this raises idle
+  power over the 10 % limit (``verification.rst``, "Parked window on a
+  netlist"). None of the twelve bench runs reads ``STATUS`` in that state.
+  Revision 6 closes the slot-state gates only. Its window gate stays open in
+  the parked state, because the window gate's enable cannot take the
+  parked-head condition in time at the clock root ("Revision 6 clock
+  gating"). ``make idle-case`` measures what the open window gate costs on
+  revision 6's routed netlist.
 - The newest key of a window stays valid after the head has emitted it. Once
   the head has passed 769 or more keys after it without a write (a long run
   of filtered keys, for example), the key lies less than 256 ahead of the head

@@ -493,36 +493,40 @@ and ``make rev4-mutant-proof`` proves it (see "Formal proofs on the window").
 Revision 6
 ----------
 
-Revision 6 changes two enables of each window, so that a parked window (head
-at an empty slot, a skip or lost mark in the next slot) keeps its gates closed
-in idle (specification, "Revision 6 clock gating"). Its sources are revision
-4's copy with ``rev6/1_idle_gates.patch`` (the RTL) and
-``rev6/2_gate_checks.patch`` (its copy of the gate checks) applied, in
-``build/rev6/src`` (``make rev6-sources``). ``rev6/design.json`` lists the
-twelve runs of revision 4 unchanged.
+Revision 6 changes one enable of each window, the early pass enable of the
+slot-state groups, so that a parked window (head at an empty slot, a skip or
+lost mark in the next slot) keeps its slot-state gates closed in idle. Its
+window gate stays open in that state (specification, "Revision 6 clock
+gating"). Its sources are revision 4's copy with ``rev6/1_idle_gates.patch``
+(the RTL) and ``rev6/2_gate_checks.patch`` (its copy of the gate checks)
+applied, in ``build/rev6/src`` (``make rev6-sources``). ``rev6/design.json``
+lists the twelve runs of revision 4 unchanged.
 
 Bench and mutants
 ~~~~~~~~~~~~~~~~~
 
-``signoff run`` with ``--only lock,design,bench,mutants``, on a configuration
-that names ``rev6/design.json`` and revision 6's synthesized netlist, passed:
-the twelve runs pass on revision 6's RTL, and the mutants check caught 26 of 30
-(86.7 %) and 20 of 20 in control logic, in 6 min 12 s. The four survivors are
-those of revision 4 (see "Mutants of revision 4"): the checkpoint bit that
-cannot reach an output, the window read gate's test enable, a window macro's
-``wen_in`` stuck at 1, and mutant 24. No drawn mutant changed either of the
-two new enable expressions.
+``make ci-rev6-bench`` runs ``signoff run`` with ``--only
+lock,design,bench,mutants`` on revision 6's configuration. The only such run
+so far was made on an earlier form of revision 6's RTL, which also narrowed
+the slot term of the window gate's enable. In it the twelve runs passed, and
+the mutants check caught 26 of 30 (86.7 %) and 20 of 20 in control logic, in
+6 min 12 s. The four survivors are those of revision 4 (see "Mutants of
+revision 4"): the checkpoint bit that cannot reach an output, the window read
+gate's test enable, a window macro's ``wen_in`` stuck at 1, and mutant 24. No
+drawn mutant changed either of that form's two new enable expressions. The
+present RTL has not been through these checks yet.
 
 Gate checks and the parked run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 None of the twelve runs reads ``STATUS`` while a window is parked, so the gate
-checks never judge that state there. Revision 6's own gate-check target adds a
-directed run, ``rev6/bench/idle_case_tb.sv``, with a bench of its
-own that drives only the ports. It is not in the design description. It has a
-top of its own, and at the ports alone it cannot see the case, because
-``STATUS.idle`` does not count marks. The gate checks bound into it see it.
-The run:
+checks never judge that state there. Revision 4's gate checks have no
+exemption for it, and pass only because no run reaches it. Revision 6's own
+gate-check target adds a directed run, ``rev6/bench/idle_case_tb.sv``, with a
+bench of its own that drives only the ports. It is not in the design
+description. It has a top of its own, and at the ports alone it cannot see the
+case, because ``STATUS.idle`` does not count marks. The gate checks bound into
+it see it. The run:
 
 - resets both domains, programs range 0 and sets ``CTRL.ENABLE``,
 - sends key 100 traced and key 102 filtered to core 0, and key 301 traced and
@@ -536,10 +540,19 @@ The run:
 - then sends keys 101 and 302, and requires their records on ATB.
 
 The port monitor of the gate checks takes the unit as idle from the first
-``STATUS`` read on, so any clock gate that opens in the parked window fails the
-run. ``rev6/2_gate_checks.patch`` gives the slot-state gates a message of their
-own (``slot-state clock gate opened while the unit was idle``) and fails a run
-unless exactly 32 are bound. It adds no exemption.
+``STATUS`` read on, so both windows are parked in every idle cycle of the run.
+``rev6/2_gate_checks.patch`` changes the gate checks as follows:
+
+- A slot-state gate must stay closed in idle, with a message of its own
+  (``slot-state clock gate opened while the unit was idle``). A run fails
+  unless exactly 32 are bound.
+- The parked run is started with ``+windows_parked``. There the window gates
+  are counted and not judged, because revision 6 leaves them open in that
+  state. A slot-state gate that opens there is named once and counted, and
+  the run goes on, so that its failure lists every such gate. Any other gate
+  that opens stops the run as before.
+- In the twelve runs the window gate keeps revision 4's rule and must stay
+  closed in idle.
 
 ``make rev6-gate-checks`` runs ``make gate-checks`` on ``rev6/design.json`` at
 888.9 ps with revision 4's bound hold checkers and
@@ -547,7 +560,7 @@ unless exactly 32 are bound. It adds no exemption.
 clock that a slot-state group with its gate closed keeps its state. It then runs
 the parked run (``scripts/idle_case_gates.sh``). ``make idle-case-gates
 DESIGN_JSON=...`` runs the parked run alone, on the RTL of any design
-description and judged by revision 6's gate checks. The target took 17 s.
+description and judged by revision 6's gate checks. The target took 27 s.
 
 .. list-table::
    :header-rows: 1
@@ -555,31 +568,35 @@ description and judged by revision 6's gate checks. The target took 17 s.
    * - RTL
      - twelve runs
      - parked run
+     - slot-state gates open in the parked run
+     - window gate cycles open in the parked run
    * - revision 6
      - PASS, 21,547 idle cycles
      - PASS, 1,424 idle cycles
-   * - revision 4 (``DESIGN_JSON=rev4/design.json``)
+     - none
+     - 2,848 of 2,848
+   * - revisions 4 and 5 (``DESIGN_JSON=rev4/design.json`` and
+       ``rev5/design.json``)
      - not run (revision 4's own check)
-     - FAIL, ``slot-state clock gate opened while the unit was idle``
-   * - revision 6 with revision 5's two enables planted
+     - FAIL
+     - 4, in every idle cycle (head and head+1 groups of both windows)
+     - 2,848 of 2,848
+   * - revision 6 with revision 5's pass enable planted
      - PASS
-     - FAIL, the same message
-   * - revision 6 with only the old ``pass_possible``
-     - not run
-     - FAIL, the same message
-   * - revision 6 with only ``slots_occupied`` in the activity
-     - not run
-     - FAIL, ``window clock gate opened while the unit was idle``
+     - FAIL
+     - 4, the same groups
+     - 2,848 of 2,848
    * - revision 6 with ``force_here`` left out of ``pass_possible``
      - FAIL in 6 of 12 runs (``slot hold``)
      - PASS
+     - none
+     - 2,848 of 2,848
 
-The run stops at the first gate that opens, and which gate comes first depends
-on the build, so the script ends every such failure with one line of its own,
-``a clock gate opened while both windows were parked``. Revision 5's enables
-are planted into the copy with::
+The parked run fails with the line ``a clock gate opened while both windows
+were parked`` from the script, after the gates that opened. Revision 5's pass
+enable is planted into the copy with::
 
-   sed -i -e 's/(state_here != EMPTY || force_here)/(state_here != EMPTY || state_ahead != EMPTY || force_here)/' -e 's/^\( *|| \)slots_live$/\1slots_occupied/' build/rev6/src/rtl/dtu_window.sv
+   sed -i 's/(state_here != EMPTY || force_here)/(state_here != EMPTY || state_ahead != EMPTY || force_here)/' build/rev6/src/rtl/dtu_window.sv
 
 after which ``make rev6-gate-checks`` fails with that line. The twelve runs
 still pass then, which shows again that none of them judges a parked window.
@@ -597,15 +614,14 @@ cycle, every other input free.
 
 ``parked_gates_proof.sv`` holds two properties:
 
-- ``parked_gates_closed``: in the second of two cycles in which the window is
-  parked and otherwise quiet, ``window_enable`` is low and all 16 slot-state
-  group enables are low. Parked and quiet means that the head is valid, its
-  slot is empty, head+1 holds a skip or lost mark, no forced pass is due,
-  ``busy`` is low, the window is not overrun, no flush is pending or counting,
-  no checkpoint is valid and no release tick comes with a fresh newest key, and
-  that no access, restart, synchronization request or flush start arrives.
-  The release queue is left out because a tick with a newer key to push is
-  release work, which opens the gate by its own term.
+- ``parked_gates_closed``: in every cycle in which the window is parked and
+  otherwise quiet, all 16 slot-state group enables are low. Parked and quiet
+  means that the head is valid, its slot is empty, head+1 holds a skip or lost
+  mark, no forced pass is due, ``busy`` is low, the window is not overrun, no
+  flush is pending or counting, no checkpoint is valid and no release tick
+  comes with a fresh newest key, and that no access, restart, synchronization
+  request or flush start arrives. The window enable is not asserted, because
+  it stays high in that state.
 - ``slot_group_hold``: in every cycle, a slot-state group whose enable is low
   keeps its state. This shows that the early pass enable still covers every
   pass after its head+1 term was dropped.
@@ -626,7 +642,7 @@ source that must end in a counterexample on the named assertion.
      - revision 6
      - ABC ``pdr``
      - proved
-     - 15 s
+     - 16 s
    * - window gate, 29 hold assertions
      - revision 6
      - ``yosys-smtbmc`` (Yices), k-induction at depth 4
@@ -636,12 +652,12 @@ source that must end in a counterexample on the named assertion.
      - revision 6, edited
      - ABC ``pdr``
      - fails as intended (``late_full_hold``)
-     - 26 s
+     - 38 s
    * - window gate without ``sync_pending``
      - revision 6, edited
      - ABC ``pdr``
      - fails as intended (``sync_pending_hold``)
-     - 24 s
+     - 28 s
    * - ``parked_gates_closed``
      - revision 6
      - ABC ``pdr``
@@ -650,40 +666,34 @@ source that must end in a counterexample on the named assertion.
    * - ``parked_reached``
      - revision 6
      - ``yosys-smtbmc`` (Yices), cover
-     - reached at cycle 4
+     - reached at step 3
      - 19 s
    * - ``parked_gates_closed``
-     - revision 4 (revision 5's enables)
+     - revision 4 (revision 5's pass enable)
      - ABC ``pdr``
      - fails as intended
-     - 31 s
+     - 1 min 55 s
    * - ``parked_gates_closed``
      - revision 6 with the old ``pass_possible``
      - ABC ``pdr``
      - fails as intended
-     - 45 s
-   * - ``parked_gates_closed``
-     - revision 6 with ``slots_occupied`` in the activity
-     - ABC ``pdr``
-     - fails as intended
-     - 40 s
+     - 1 min 42 s
    * - ``slot_group_hold``, 16 assertions
      - revision 6
      - ABC ``pdr``
      - proved
-     - 22 s
+     - 1 min 0 s
    * - ``slot_group_hold``
      - revision 6 with ``force_here`` left out of ``pass_possible``
      - ABC ``pdr``
      - fails as intended
-     - 48 s
+     - 1 min 48 s
 
-The target took 1 min 20 s with two solver processes. Each task is limited to
-10 minutes and each of the two proof files to 20. Every counterexample came
-within 15 cycles of reset in two runs, and PDR picked a different one each
-time. A first form of ``parked_gates_closed`` that left the release queue free
-and waited three cycles was not decided within 10 minutes, and the case below
-("Release after a long filtered run") shows that it does not hold.
+The target took 2 min 37 s with two solver processes, on a machine shared with
+other runs. Each task is limited to 10 minutes and each of the two proof files
+to 20. Every counterexample came within 9 cycles of reset. Revision 4's window
+and revision 6 with the old ``pass_possible`` differ only in the kept nets, so
+both fail in the same way.
 
 Parked window on a netlist
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -691,89 +701,83 @@ Parked window on a netlist
 ``make idle-case LAYOUT_DIR=... CLOCK_PERIOD_NS=0.8889 DESIGN_JSON=...``
 (``scripts/idle_case.py``) runs the parked run through the ports of a flat
 netlist, from X with the kit's cell models as the idle-power check does, and
-the workload of the main bench beside it. It finds the two window gates and the
-32 slot-state gates by instance name, counts the toggles of their outputs in
-the 1,200-cycle parked window, and fails if any of them toggles or is unknown.
-It then takes the standard-cell power of the parked window, and of the
-workload's full-load and idle windows, which give the idle-power check's own
-figures for the same netlist. A netlist without a layout is judged with
-``IDLE_CASE_DEF=`` empty, and its power then has no wires and no clock tree.
+the workload of the main bench beside it. It finds the 32 slot-state gates and
+the two window gates by instance name and counts the toggles of their outputs
+in the 1,200-cycle parked window. It fails if a slot-state gate toggles or is
+unknown, and reports the window gates (``parked_window_gates_open``) without
+judging them. It then takes the standard-cell power of the parked window, and
+of the workload's full-load and idle windows, which give the idle-power
+check's own figures for the same netlist. A netlist without a layout is judged
+with ``IDLE_CASE_DEF=`` empty, and its power then has no wires and no clock
+tree. On the routed revision 6 netlist (``build/rev6/eco``) this target
+measures what the open window gates of a parked window cost in idle power.
+
+The runs below were made when the script still judged the window gates too.
+Which gates toggled was listed, so the columns give both sets.
 
 .. list-table::
    :header-rows: 1
 
    * - netlist
-     - gates open
+     - slot-state gates open
+     - window gates open
      - parked
      - idle
      - full load
-     - verdict
      - time
    * - revision 4 routed (``build/rev4/layout``)
-     - 6 of 34 (both window gates, head and head+1 groups of both windows)
+     - 4 of 32 (head and head+1 groups of both windows)
+     - 2 of 2
      - 2.292 mW, 14.61 %
      - 1.206 mW, 7.68 %
      - 15.690 mW
-     - FAIL
      - 1 min 58 s
    * - revision 5 routed (``build/rev5/layout``)
-     - 6 of 34, the same gates
+     - 4 of 32, the same gates
+     - 2 of 2
      - 2.621 mW, 15.83 %
      - 1.455 mW, 8.79 %
      - 16.554 mW
-     - FAIL
      - 2 min 35 s
    * - revision 4 synthesized, no wires
-     - 6 of 34
+     - 4 of 32
+     - 2 of 2
      - 1.156 mW, 11.16 %
      - 0.378 mW, 3.65 %
      - 10.358 mW
-     - FAIL
      - 1 min 21 s
-   * - revision 6 synthesized (``build/rev6/synth``), no wires
-     - 0 of 34
-     - 0.377 mW, 3.62 %
-     - 0.383 mW, 3.68 %
-     - 10.402 mW
-     - PASS
-     - 1 min 22 s
-   * - revision 6 synthesized, both window gates' ``ENA`` tied to 1
-     - 2 of 34
-     - 0.947 mW
-     - 0.971 mW
-     - 10.547 mW
-     - FAIL
-     - 1 min 32 s
 
 On the routed revision 4 netlist the two parked windows cost 1.09 mW, which
 takes idle power from 7.68 % to 14.61 % of full load, over revision 4's 10 %
 limit. On revision 5's they cost 1.17 mW, from 8.79 % to 15.83 %. The
 synthesized netlists have ideal clocks, so their figures compare only with
-each other. The routed revision 6 netlist (``build/rev6/eco``) was not yet
-available and is not judged here.
+each other. Revision 6's netlists were judged only in the earlier form of its
+RTL, and those figures no longer apply.
 
 Release after a long filtered run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A simulation of revision 6's RTL, not kept as a check, sent key 100 traced and
-keys 101 to 900 filtered, one a cycle, to core 0, then left the unit idle with
-the reset ``TIMEOUT``. ``STATUS`` read idle, and in the next 3,000 cycles the
-window gate was open in 2,937, because the stale newest key 100 looked fresh
-again and each tick pushed it. Release then moved the head over 223 empty
-slots, from key 901 to key 100. Of the next 20 in-order accesses (keys 901 to
-920, one a cycle) 10 left as late records and 10 dropped, and ``DROPS0`` read
-10 (specification, "Known weaknesses"). With ``newest_fresh`` also requiring a
-nonzero ``backlog``, tried on a copy of the RTL, the gate stayed closed, no
-access was late or dropped and the twelve runs passed with the gate checks.
-That change alters what leaves on ATB and is not part of revision 6.
+A simulation of the earlier form of revision 6's RTL, not kept as a check,
+sent key 100 traced and keys 101 to 900 filtered, one a cycle, to core 0, then
+left the unit idle with the reset ``TIMEOUT``. ``STATUS`` read idle, and in the
+next 3,000 cycles the window gate was open in 2,937, because the stale newest
+key 100 looked fresh again and each tick pushed it. Release then moved the
+head over 223 empty slots, from key 901 to key 100. Of the next 20 in-order
+accesses (keys 901 to 920, one a cycle) 10 left as late records and 10
+dropped, and ``DROPS0`` read 10 (specification, "Known weaknesses"). With
+``newest_fresh`` also requiring a nonzero ``backlog``, tried on a copy of the
+RTL, the gate stayed closed, no access was late or dropped and the twelve runs
+passed with the gate checks. That change alters what leaves on ATB and is not
+part of revision 6. The newest key and release logic are the same in the
+present RTL.
 
 What was not checked
 ~~~~~~~~~~~~~~~~~~~~
 
+- The present RTL in sign-off's bench and mutants checks
+  (``make ci-rev6-bench``).
 - The routed revision 6 netlist, in ``make idle-case``, the gate-level runs of
   sign-off and the equivalence check.
-- The setup of the new window enable at its root gate, which now reads the
-  slot states at the head (specification, "Revision 6 clock gating").
 - A parked window with a lost mark behind the head. The run and the proof
   reach skip marks, and the proof allows both.
 - The gates with ``scan_en`` high.
