@@ -26,6 +26,10 @@ started.
 Rows P1 to P5 come from one reading of the power recovery plan of revision 4,
 across its parts, before the work started. Each was fixed in the plan.
 
+Rows M1 to M5 come from one reading of the plan for the spare-cell base
+(revision 5) and the metal-only fix of the idle case (revision 6), across its
+parts, before the work started. Each was fixed in the plan.
+
 The last column names the test or run that covers each row, and runs that do
 not exist yet are marked planned. The testbench's twelve runs (``workload``,
 ``latency``, ``out_of_order``, ``same_parity``, ``overrun``, ``filter``,
@@ -463,3 +467,61 @@ also runs alone with its own ``+test=`` name.
        own files
      - ``make ci-rev4-bench``: 26 of 30 and 20 of 20 at commit 120f2b3
        (``verification.rst``, "Mutants of revision 4")
+   * - M1
+     - A parked-window run listed as a bench run would bind into the design,
+       which sign-off's ``design`` check refuses, and every listed run also
+       goes through ``gatesim`` on flat netlists without the gate's instance.
+       A run through the ports alone cannot see the case, since
+       ``STATUS.idle`` does not count marks.
+     - high
+     - the design descriptions of revisions 5 and 6 keep revision 4's twelve
+       runs. The parked run and its checkers belong to the own gate checks
+       and the netlist run ``make idle-case``, and revision 5's pass enable is
+       planted in revision 6 as a ``[[fault]]``
+     - revision 6's whole sign-off run in run N2 (``lock``, ``design``,
+       ``bench`` and ``gatesim`` with the twelve runs); the parked run on the
+       routed netlists, 4 of 32 slot-state gates open in revision 5 and none
+       in revision 6 (``make rev6-checks``)
+   * - M2
+     - A spare flip-flop opened by tying its clock gate's enable high is left
+       untimed by the router's timer, while sign-off times it, and a miss
+       there cannot be repaired without new cells.
+     - high
+     - a spare clock gate that an ECO opens takes its enable from a logic net.
+       Each round's slack is also read from sign-off's ``slack``
+     - revision 5's spare gates take their enable from the first spare
+       flip-flop through an inverter, and sign-off's ``clocks`` passes with
+       the 24 spares clocked (run N1); revision 6 opens no spare gate; round
+       1 at +9.2 ps beside sign-off's +15.5 ps (run N2)
+   * - M3
+     - Spare scan flip-flops with SE tied low capture their tied D in shift
+       and break their chain, and keeping them off the chains would change
+       the released ``flow/scan_stitch.tcl``, an input of revisions 1 to 4.
+     - high
+     - spare flip-flops and gates take SE from ``scan_en`` and sit on the
+       chains. Only D, functional enables and logic inputs are tied, and the
+       spare handling lives in ``rev5/flow``
+     - ``make scan-shift`` on revisions 5 and 6: 13,127 flip-flops, the 24
+       spares among them, in eight chains without a mismatch (runs N1 and
+       N2); ``flow/`` unchanged since a9cf9f0 (``git diff a9cf9f0 -- flow``
+       is empty)
+   * - M4
+     - A goal of ``nets_rerouted`` at the changed nets alone conflicts with
+       the router, which moved 57 untouched nets in revision 3, and revision
+       3's script removes fill and legalizes, which ``base_layers`` and
+       ``placement`` forbid.
+     - high
+     - the ECO never touches fill or legalizes, ``layers`` names only what a
+       trial leaves alone, and ``nets_rerouted`` is bounded by the changed
+       nets and any collateral net named in the record
+     - ``signoff run --only frozen,goals,slack`` on round 1: ``frozen`` 11 of
+       11, 15 nets rerouted, none beside the changed ones (run N2)
+   * - M5
+     - Spare clock gates on the free trunk add sinks that toggle in idle,
+       about 3 uW each, against a margin of 0.36 mW under the 10 % limit.
+     - medium
+     - spare gates hang behind their unit's root gate, and their idle cost is
+       budgeted in the floorplan note
+     - revision 5's idle check at 9.51 % and ``make power-breakdown``: the
+       tree above the gates draws 1.158 mW against revision 4's 0.808 mW,
+       with the same sinks and no spare among them (run N1)

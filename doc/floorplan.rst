@@ -791,3 +791,17 @@ congestion moved to the next one, the mouth of core 0's window gap among them,
 where the window's spare clusters stand. None removed it, so revision 5 keeps
 revision 4's placement settings, and the target of no gcell edge over the
 adjusted capacity stays open (see the README).
+
+Revision 6
+~~~~~~~~~~
+
+Revision 6 keeps revision 5's placement, tree and base layers. Its ECO took
+three spare gates of clusters ``spare_c00``, ``spare_c04`` and ``spare_c06``,
+the window clusters nearest the pass enables' root cells, each 10 to 12 um from
+the pins it joins. The router rewired 15 nets on M1 to M7 and moved no other
+net, so 441 spares stay free with the tracks over them as in revision 5.
+
+.. image:: images/rev6_layout.png
+   :width: 600
+
+Revision 6's routed layout (run N2), which shows revision 5's placement.

@@ -1051,7 +1051,9 @@ that carries it. It is not made in this release.
 ``state_here``, ``state_ahead`` and ``force_here`` are kept as nets in
 synthesis, so that the ECO finds them by name. The idle power of a parked
 window in revision 6 is measured on the routed netlist by ``make idle-case``
-(``verification.rst``, "Parked window on a netlist").
+(``verification.rst``, "Parked window on a netlist"). In run N2 both windows
+parked draw 2.360 mW, 14.43 % of full load, against 2.709 mW (16.57 %) for
+revision 5 and 1.554 mW (9.51 %) for the ordinary idle state of either.
 
 Scan
 ----

@@ -712,8 +712,11 @@ with ``IDLE_CASE_DEF=`` empty, and its power then has no wires and no clock
 tree. On the routed revision 6 netlist (``build/rev6/eco``) this target
 measures what the open window gates of a parked window cost in idle power.
 
-The runs below were made when the script still judged the window gates too.
-Which gates toggled was listed, so the columns give both sets.
+The first two rows are from run N2, on the routed netlists of revisions 5 and
+6 (``make rev6-checks``, whose ``idle-case-pair`` target requires the first to
+fail and the second to pass). The rows after them were made on earlier
+layouts, when the script still judged the window gates too. Which gates
+toggled was listed, so the columns give both sets.
 
 .. list-table::
    :header-rows: 1
@@ -725,6 +728,20 @@ Which gates toggled was listed, so the columns give both sets.
      - idle
      - full load
      - time
+   * - revision 5 routed, run N2
+     - 4 of 32 (head and head+1 groups of both windows)
+     - 2 of 2
+     - 2.709 mW, 16.57 %
+     - 1.554 mW, 9.51 %
+     - 16.348 mW
+     - not timed
+   * - revision 6 routed (``build/rev6/eco``), run N2
+     - none
+     - 2 of 2
+     - 2.360 mW, 14.43 %
+     - 1.554 mW, 9.51 %
+     - 16.348 mW
+     - not timed
    * - revision 4 routed (``build/rev4/layout``)
      - 4 of 32 (head and head+1 groups of both windows)
      - 2 of 2
@@ -732,7 +749,7 @@ Which gates toggled was listed, so the columns give both sets.
      - 1.206 mW, 7.68 %
      - 15.690 mW
      - 1 min 58 s
-   * - revision 5 routed (``build/rev5/layout``)
+   * - revision 5 routed, an earlier layout
      - 4 of 32, the same gates
      - 2 of 2
      - 2.621 mW, 15.83 %
@@ -751,8 +768,25 @@ On the routed revision 4 netlist the two parked windows cost 1.09 mW, which
 takes idle power from 7.68 % to 14.61 % of full load, over revision 4's 10 %
 limit. On revision 5's they cost 1.17 mW, from 8.79 % to 15.83 %. The
 synthesized netlists have ideal clocks, so their figures compare only with
-each other. Revision 6's netlists were judged only in the earlier form of its
-RTL, and those figures no longer apply.
+each other. In revision 6 the closed slot-state gates save 0.35 mW against
+revision 5, and the open window gates still cost 0.81 mW, so a parked state
+idles at 14.43 % of full load, over the 10 % limit and under the 15 % of the
+requirements.
+
+ECO proof
+~~~~~~~~~
+
+Revision 6's layout is revision 5's routed netlist with the plan of
+``rev6/eco/idle_fix_plan.py`` wired in. Before any wire changes, ``make
+rev6-plan`` proves the patched netlist equal to revision 6's synthesis with
+``rev6/eco/patch_proof.py``. Both netlists are read against Liberty, every
+register output is a free input and every register input, clock gate enable
+and output port a compare point, and ABC sweeps the miter with SAT. The target
+fails unless all 28,224 compare points are proved equal, and unless the
+unpatched netlist differs at some of them. In run N2 the patched netlist was
+equal at every point (26 s) and the unpatched one differed at 32, the 16
+slot-state gate enables of each window. Sign-off's ``equiv`` and ``rtl`` then
+judge the routed netlist of revision 6 on their own.
 
 Release after a long filtered run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -774,10 +808,6 @@ present RTL.
 What was not checked
 ~~~~~~~~~~~~~~~~~~~~
 
-- The present RTL in sign-off's bench and mutants checks
-  (``make ci-rev6-bench``).
-- The routed revision 6 netlist, in ``make idle-case``, the gate-level runs of
-  sign-off and the equivalence check.
 - A parked window with a lost mark behind the head. The run and the proof
   reach skip marks, and the proof allows both.
 - The gates with ``scan_en`` high.
