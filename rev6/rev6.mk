@@ -149,7 +149,9 @@ $(REV6_ECO_DIR)/$(TOP)_%.lib: $(REV6_ECO_DIR)/$(TOP).def $(LAYOUT_DIR)/stamps/vi
 
 $(REV6_ECO_DIR)/$(TOP).lef: $(REV6_ECO_DIR)/$(TOP)_slow.lib ;
 
-rev6-handoff: $(REV6_ECO_DIR)/$(TOP).gds $(REV6_ECO_DIR)/$(TOP).lef $(REV6_ECO_DIR)/$(TOP)_slow.lib $(REV6_ECO_DIR)/$(TOP)_fast.lib
+# Sign-off's equivalence reference, revision 6's synthesis with the spare cells, comes with the views.
+rev6-handoff: $(REV6_ECO_DIR)/$(TOP).gds $(REV6_ECO_DIR)/$(TOP).lef $(REV6_ECO_DIR)/$(TOP)_slow.lib $(REV6_ECO_DIR)/$(TOP)_fast.lib \
+    $(REV6_SPARE_DIR)/$(TOP).v
 	@mkdir -p $(REV6_HANDOFF_DIR)
 	cp $(REV6_ECO_DIR)/$(TOP).gds $(REV6_ECO_DIR)/$(TOP).lef $(REV6_ECO_DIR)/$(TOP)_slow.lib $(REV6_ECO_DIR)/$(TOP)_fast.lib \
 	    $(REV6_ECO_DIR)/$(TOP).v $(REV6_ECO_DIR)/$(TOP).spef $(REV6_ECO_DIR)/$(TOP).def $(REV6_HANDOFF_DIR)/
