@@ -28,7 +28,8 @@ rev5: rev5-layout
 rev5-layout: $(REV5_SYNTH_DIR)/$(TOP).v $(REV4_SDC) $(REV4_OUTLINE_DEF)
 	@$(MAKE) --no-print-directory layout $(REV5_LAYOUT_VARS)
 
-rev5-handoff: rev5-layout
+# Sign-off's frozen check starts from revision 4's routed DEF, so that layout comes with the views.
+rev5-handoff: rev5-layout rev4-layout
 	@VIEW_REVISION=5 $(MAKE) --no-print-directory layout-handoff $(REV5_LAYOUT_VARS) HANDOFF_DIR=$(REV5_HANDOFF_DIR)
 
 # OWN CHECKS
