@@ -54,6 +54,7 @@ foreach corner [dict keys $corners] {
 }
 report_checks -path_delay max -corner slow -group_path_count 5 -sort_by_slack > $eco_dir/reports/round_${round}_setup.txt
 report_checks -path_delay min -corner fast -group_path_count 5 -sort_by_slack > $eco_dir/reports/round_${round}_hold.txt
+file delete $eco_dir/reports/round_${round}_changed_nets.txt
 foreach net $changed {
   report_checks -through [get_nets [$net getName]] -path_delay max -corner slow -format end \
     >> $eco_dir/reports/round_${round}_changed_nets.txt
