@@ -506,15 +506,14 @@ Bench and mutants
 ~~~~~~~~~~~~~~~~~
 
 ``make ci-rev6-bench`` runs ``signoff run`` with ``--only
-lock,design,bench,mutants`` on revision 6's configuration. The only such run
-so far was made on an earlier form of revision 6's RTL, which also narrowed
-the slot term of the window gate's enable. In it the twelve runs passed, and
-the mutants check caught 26 of 30 (86.7 %) and 20 of 20 in control logic, in
-6 min 12 s. The four survivors are those of revision 4 (see "Mutants of
-revision 4"): the checkpoint bit that cannot reach an output, the window read
-gate's test enable, a window macro's ``wen_in`` stuck at 1, and mutant 24. No
-drawn mutant changed either of that form's two new enable expressions. The
-present RTL has not been through these checks yet.
+lock,design,bench,mutants`` on revision 6's configuration. On a fresh clone of
+commit 0040b5c (the CI run of run N2) the twelve runs passed, and the mutants
+check caught 26 of 30 (86.7 %) and 20 of 20 in control logic, in 4 min 29 s.
+The four survivors are those of revision 4 (see "Mutants of revision 4"): the
+checkpoint bit that cannot reach an output, the window read gate's test
+enable, a window macro's ``wen_in`` stuck at 1, and mutant 24. No drawn mutant
+changed the expression of the new pass enable, and one in the slot groups' use
+of it (``dtu_window_slots.sv`` line 85) was caught by ``resets``.
 
 Gate checks and the parked run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

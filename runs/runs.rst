@@ -145,3 +145,23 @@ detailed routing.
      - 0
      - 24,634, 58.4 % and 56.7 % final
      - ``r3_release.rst``
+   * - N1
+     - revision 4's netlist with 444 spare cells (64,751 cells)
+     - routed, GDS, whole sign-off, SIGNOFF PASS
+     - +16.2 (sign-off)
+     - 0
+     - +5.7 (sign-off)
+     - 116
+     - 0
+     - 24,634, 56.9 % final
+     - ``n1_revision5.rst``
+   * - N2
+     - revision 6, revision 5's routed database with 3 spare gates wired in
+     - metal-only ECO round, GDS, whole sign-off, SIGNOFF PASS
+     - +9.2 (round), +15.5 (sign-off)
+     - 0
+     - +6.9 (round), +5.7 (sign-off)
+     - as N1
+     - 0
+     - as N1
+     - ``n2_revision6.rst``

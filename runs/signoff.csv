@@ -129,3 +129,67 @@ binnacle_dtu_rev4,setup_slack_ns,0.021458
 binnacle_dtu_rev4,synth_cells,64307
 binnacle_dtu_rev4,timed_endpoints,54706
 binnacle_dtu_rev4,wire_length_um,617897
+binnacle_dtu_rev5,bench_burst_drops,0
+binnacle_dtu_rev5,bench_burst_overflow_records,0
+binnacle_dtu_rev5,bench_cycles,6137
+binnacle_dtu_rev5,bench_drain_bytes_per_cycle,16
+binnacle_dtu_rev5,bench_empty_window_latency_cycles,13
+binnacle_dtu_rev5,bench_idle_end_ns,5605.1
+binnacle_dtu_rev5,bench_idle_start_ns,3753.3
+binnacle_dtu_rev5,bench_lone_access_latency_cycles,13
+binnacle_dtu_rev5,bench_long_packets_after_stall_drain_bytes_per_cycle,16
+binnacle_dtu_rev5,bench_long_packets_drain_bytes_per_cycle,16
+binnacle_dtu_rev5,bench_out_of_order_max_wait_cycles,189
+binnacle_dtu_rev5,bench_random_phase0_drops,103
+binnacle_dtu_rev5,bench_random_phase1_drops,305
+binnacle_dtu_rev5,bench_random_phase2_drops,3
+binnacle_dtu_rev5,bench_random_phase3_drops,5
+binnacle_dtu_rev5,bench_random_phase4_drops,0
+binnacle_dtu_rev5,bench_window_peak_slots,240
+binnacle_dtu_rev5,bench_workload_end_ns,3753.3
+binnacle_dtu_rev5,bench_workload_start_ns,783.3
+binnacle_dtu_rev5,cell_area_um2,11213.4
+binnacle_dtu_rev5,core_area_um2,24634.4
+binnacle_dtu_rev5,die_area_um2,26034
+binnacle_dtu_rev5,excepted_endpoints,4532
+binnacle_dtu_rev5,exceptions,17
+binnacle_dtu_rev5,hold_slack_ns,0.005656
+binnacle_dtu_rev5,max_delays_ns,10.8889
+binnacle_dtu_rev5,period_ns,0.8889
+binnacle_dtu_rev5,power_mw,61.5925
+binnacle_dtu_rev5,setup_slack_ns,0.016203
+binnacle_dtu_rev5,synth_cells,64751
+binnacle_dtu_rev5,timed_endpoints,54778
+binnacle_dtu_rev5,wire_length_um,625120
+binnacle_dtu_rev6,bench_burst_drops,0
+binnacle_dtu_rev6,bench_burst_overflow_records,0
+binnacle_dtu_rev6,bench_cycles,6137
+binnacle_dtu_rev6,bench_drain_bytes_per_cycle,16
+binnacle_dtu_rev6,bench_empty_window_latency_cycles,13
+binnacle_dtu_rev6,bench_idle_end_ns,5605.1
+binnacle_dtu_rev6,bench_idle_start_ns,3753.3
+binnacle_dtu_rev6,bench_lone_access_latency_cycles,13
+binnacle_dtu_rev6,bench_long_packets_after_stall_drain_bytes_per_cycle,16
+binnacle_dtu_rev6,bench_long_packets_drain_bytes_per_cycle,16
+binnacle_dtu_rev6,bench_out_of_order_max_wait_cycles,189
+binnacle_dtu_rev6,bench_random_phase0_drops,103
+binnacle_dtu_rev6,bench_random_phase1_drops,305
+binnacle_dtu_rev6,bench_random_phase2_drops,3
+binnacle_dtu_rev6,bench_random_phase3_drops,5
+binnacle_dtu_rev6,bench_random_phase4_drops,0
+binnacle_dtu_rev6,bench_window_peak_slots,240
+binnacle_dtu_rev6,bench_workload_end_ns,3753.3
+binnacle_dtu_rev6,bench_workload_start_ns,783.3
+binnacle_dtu_rev6,cell_area_um2,11213.4
+binnacle_dtu_rev6,core_area_um2,24634.4
+binnacle_dtu_rev6,die_area_um2,26034
+binnacle_dtu_rev6,excepted_endpoints,4532
+binnacle_dtu_rev6,exceptions,17
+binnacle_dtu_rev6,hold_slack_ns,0.00571
+binnacle_dtu_rev6,max_delays_ns,10.8889
+binnacle_dtu_rev6,period_ns,0.8889
+binnacle_dtu_rev6,power_mw,61.5928
+binnacle_dtu_rev6,setup_slack_ns,0.015454
+binnacle_dtu_rev6,synth_cells,63867
+binnacle_dtu_rev6,timed_endpoints,54778
+binnacle_dtu_rev6,wire_length_um,625198
