@@ -544,13 +544,12 @@ class Simulator:
 
 
 class Patterns:
-    """Random source values for each seed, followed by blocks drawn around counterexamples."""
+    """Random source values for each seed, one bit a pattern."""
 
     def __init__(self, seeds, width, held_low):
         self.seeds = seeds
         self.random_width = width
         self.held_low = set(held_low)
-        self.blocks = []  # (fixed values, free keys, size)
 
     @staticmethod
     def weighted(stream, size):
@@ -564,20 +563,8 @@ class Patterns:
         high = stream.getrandbits(rest) | stream.getrandbits(rest) | stream.getrandbits(rest)
         return even | (low << half) | (high << (half + quarter))
 
-    @staticmethod
-    def flips(stream, size):
-        """Flips of a free source, rarer from one quarter of the block to the next. The first pattern keeps the counterexample."""
-        quarter = size // 4
-        flips = 0
-        for place, depth in enumerate((1, 2, 4, 6)):
-            part = (1 << quarter) - 1
-            for _ in range(depth):
-                part &= stream.getrandbits(quarter)
-            flips |= part << (place * quarter)
-        return flips & ~1
-
     def seed_width(self):
-        return self.random_width + sum(size for _, _, size in self.blocks)
+        return self.random_width
 
     def width(self):
         return self.seed_width() * len(self.seeds)
@@ -596,19 +583,7 @@ class Patterns:
             value = 0
             if key not in self.held_low:
                 for place, seed in enumerate(self.seeds):
-                    part = self.weighted(random.Random("%d %s" % (seed, key)), self.random_width)
-                    offset = self.random_width
-                    for number, (fixed, free, size) in enumerate(self.blocks):
-                        stream = random.Random("%d %s %d" % (seed, key, number))
-                        if key not in fixed:
-                            bits = stream.getrandbits(size)
-                        else:
-                            bits = (1 << size) - 1 if fixed[key] else 0
-                            if key in free:
-                                bits ^= self.flips(stream, size)
-                        part |= bits << offset
-                        offset += size
-                    value |= part << (width * place)
+                    value |= self.weighted(random.Random("%d %s" % (seed, key)), self.random_width) << (width * place)
             values[key] = value
         return values
 
