@@ -478,8 +478,9 @@ also runs alone with its own ``+test=`` name.
        runs. The parked run and its checkers belong to the own gate checks
        and the netlist run ``make idle-case``, and revision 5's pass enable is
        planted in revision 6 as a ``[[fault]]``
-     - revision 6's whole sign-off run in run N2 (``lock``, ``design``,
-       ``bench`` and ``gatesim`` with the twelve runs); the parked run on the
+     - revision 6's ``signoff run --only lock,design,bench,gatesim`` (4
+       passed, 24 gate-level runs) and its whole sign-off run in run N2,
+       with the twelve runs; the parked run on the
        routed netlists, 4 of 32 slot-state gates open in revision 5 and none
        in revision 6 (``make rev6-checks``)
    * - M2

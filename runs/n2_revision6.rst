@@ -19,6 +19,10 @@ threads of the router, 13:05 to 13:20 UTC for the layout steps.
   ``make rev6-handoff``.
 - ``signoff run signoff/binnacle_dtu_rev6.toml --only frozen,goals,slack
   --out build/signoff/rev6_round1`` on round 1, the trial of the ECO.
+- ``signoff run signoff/binnacle_dtu_rev6.toml --only
+  lock,design,bench,gatesim --out build/signoff/rev6_m1`` at commit 9a7d08a,
+  which passed all four checks with the twelve runs of revision 4 (24
+  gate-level runs on both netlists).
 - ``signoff run signoff/binnacle_dtu_rev6.toml --record`` and
   ``make rev6-checks``. A first start of the sign-off run at 13:51 was stopped
   after ``size`` and ``equiv`` found no ``build/rev6/spares`` netlist, which no
