@@ -24,8 +24,9 @@ What was run
   80be5ca, 14:41 to 15:33 UTC, gave ``SIGNOFF PASS`` with 31 checks passed and
   ``antenna``, ``levels`` and ``record`` not applicable. It wrote revision 5's row of
   ``runs/signoff.csv`` (excerpt in ``n1_signoff_excerpt.txt``).
-- ``make rev5-checks CHECK_OUT=build/checks/rev5``, ``make power-breakdown``
-  on its folder and ``make rev5-spare-report``, at commit a57513e.
+- ``make rev5-checks CHECK_OUT=build/checks/rev5`` and ``make
+  power-breakdown`` on its folder at commit 55cf2d9, and ``make
+  rev5-spare-report`` at commit 0040b5c, on the layout above.
 
 An earlier session built the same layout from commit 5f2f809 and ran the
 whole sign-off command on it (30 checks passed). Its report was lost with
