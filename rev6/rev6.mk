@@ -76,6 +76,7 @@ $(REV6_SPARE_DIR)/$(TOP).v: $(REV6_SYNTH_DIR)/$(TOP).v $(REV6_SDC) $(REV6_SPARE_
 # the changed nets and extracts the wires anew.
 REV6_ECO_DIR := $(REV6_DIR)/eco
 REV6_PLAN := $(REV6_ECO_DIR)/plan.json
+REV6_PLAN_TCL := $(REV6_ECO_DIR)/plan.tcl
 REV6_ROUNDS := 1
 REV6_LAST := $(REV6_ECO_DIR)/round_$(lastword $(REV6_ROUNDS))
 REV6_HANDOFF_DIR ?= build/handoff/rev6
@@ -89,7 +90,7 @@ $(REV6_PLAN): $(REV5_LAYOUT_DIR)/$(TOP).v $(REV6_SYNTH_DIR)/$(TOP).v rev6/eco/id
 	@mkdir -p $(REV6_ECO_DIR)/logs
 	@echo "revision 6 patch plan"
 	@python3 -B rev6/eco/idle_fix_plan.py --old $(REV5_LAYOUT_DIR)/$(TOP).v --new $(REV6_SYNTH_DIR)/$(TOP).v \
-	    --liberty $(SLOW_LIBS) $(MACRO_LIBS) --plan $@.tmp > $(REV6_ECO_DIR)/logs/plan.log 2>&1 \
+	    --liberty $(SLOW_LIBS) $(MACRO_LIBS) --plan $@.tmp --tcl $(REV6_PLAN_TCL) > $(REV6_ECO_DIR)/logs/plan.log 2>&1 \
 	    || { tail -30 $(REV6_ECO_DIR)/logs/plan.log; exit 1; }
 	@python3 -B rev6/eco/patch_proof.py check --old $(REV5_LAYOUT_DIR)/$(TOP).v --new $(REV6_SYNTH_DIR)/$(TOP).v \
 	    --liberty $(SLOW_LIBS) $(MACRO_LIBS) --plan $@.tmp --work $(REV6_ECO_DIR)/proof > $(REV6_ECO_DIR)/logs/plan_check.log 2>&1 \
@@ -110,7 +111,7 @@ $(REV6_ECO_DIR)/stamps/round.sha: FORCE
 $(REV6_ECO_DIR)/round_1.odb: $(REV5_LAYOUT_DIR)/8_finish.odb $(REV5_LAYOUT_DIR)/$(TOP).spef $(REV6_PLAN) \
     $(REV6_ECO_DIR)/stamps/round.sha
 	@echo "revision 6 ECO round 1"
-	@env REV6_ECO_DIR=$(REV6_ECO_DIR) REV6_ROUND=1 REV6_PLAN=$(REV6_PLAN) REV6_INPUT_SPEF=$(REV5_LAYOUT_DIR)/$(TOP).spef \
+	@env REV6_ECO_DIR=$(REV6_ECO_DIR) REV6_ROUND=1 REV6_PLAN=$(REV6_PLAN_TCL) REV6_INPUT_SPEF=$(REV5_LAYOUT_DIR)/$(TOP).spef \
 	    $(REV6_ECO_VARS) $(PNR) -exit -no_splash -log $(REV6_ECO_DIR)/logs/round_1.log rev6/eco/metal_eco.tcl \
 	    > /dev/null 2>&1 || { tail -30 $(REV6_ECO_DIR)/logs/round_1.log; exit 1; }
 	@cat $(REV6_ECO_DIR)/reports/round_1.txt

@@ -38,7 +38,7 @@ window 0, one OA21 and one OAI21 in window 1) and rewires their inputs. The
 bank term of each root takes ``state_here != EMPTY`` instead, built from
 revision 5's own nets of the head's slot state, and the forced-pass input
 moves where the root's function needs it. The roots keep their drive and their
-loads (7, 6 and 10 group gates).
+loads (7, 6 and 10 pins).
 
 .. list-table::
    :header-rows: 1

@@ -1,97 +1,10 @@
 # PLAN FILE
-# The reader covers the JSON that the patch finder writes: objects become dicts, arrays lists.
-proc json_skip {text index} {
-  while {[string is space [string index $text $index]] && $index < [string length $text]} {
-    incr index
-  }
-  return $index
-}
-
-proc json_value {text index} {
-  set index [json_skip $text $index]
-  set char [string index $text $index]
-  switch -- $char {
-    "\{" {
-      set result [dict create]
-      set index [json_skip $text [expr {$index + 1}]]
-      if {[string index $text $index] eq "\}"} {
-        return [list $result [expr {$index + 1}]]
-      }
-      while 1 {
-        lassign [json_value $text $index] key index
-        set index [json_skip $text $index]
-        if {[string index $text $index] ne ":"} {
-          error "apply_patch: plan: ':' expected at $index"
-        }
-        lassign [json_value $text [expr {$index + 1}]] value index
-        dict set result $key $value
-        set index [json_skip $text $index]
-        set char [string index $text $index]
-        incr index
-        if {$char eq "\}"} {
-          return [list $result $index]
-        } elseif {$char ne ","} {
-          error "apply_patch: plan: ',' or '\}' expected at [expr {$index - 1}]"
-        }
-      }
-    }
-    "\[" {
-      set result {}
-      set index [json_skip $text [expr {$index + 1}]]
-      if {[string index $text $index] eq "\]"} {
-        return [list $result [expr {$index + 1}]]
-      }
-      while 1 {
-        lassign [json_value $text $index] value index
-        lappend result $value
-        set index [json_skip $text $index]
-        set char [string index $text $index]
-        incr index
-        if {$char eq "\]"} {
-          return [list $result $index]
-        } elseif {$char ne ","} {
-          error "apply_patch: plan: ',' or '\]' expected at [expr {$index - 1}]"
-        }
-      }
-    }
-    "\"" {
-      set result ""
-      incr index
-      while 1 {
-        set char [string index $text $index]
-        if {$char eq ""} {
-          error "apply_patch: plan: unterminated string"
-        } elseif {$char eq "\""} {
-          return [list $result [expr {$index + 1}]]
-        } elseif {$char eq "\\"} {
-          set code [string index $text [expr {$index + 1}]]
-          if {$code eq "u"} {
-            append result [format %c [scan [string range $text [expr {$index + 2}] [expr {$index + 5}]] %x]]
-            incr index 6
-            continue
-          }
-          append result [string map {b \b f \f n \n r \r t \t} $code]
-          incr index 2
-          continue
-        }
-        append result $char
-        incr index
-      }
-    }
-    default {
-      if {[regexp -start $index {\A(-?[0-9][0-9.eE+-]*|true|false|null)} [string range $text $index end] token]} {
-        return [list $token [expr {$index + [string length $token]}]]
-      }
-      error "apply_patch: plan: unexpected '$char' at $index"
-    }
-  }
-}
-
+# The plan script writes the plan as a Tcl dictionary of gates and moves.
 proc read_plan {path} {
   set stream [open $path]
-  set text [read $stream]
+  set plan [read $stream]
   close $stream
-  return [lindex [json_value $text 0] 0]
+  return $plan
 }
 
 # NAMES

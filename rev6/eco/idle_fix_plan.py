@@ -21,6 +21,7 @@ by name. The patched netlist is then proved equal to revision 6's synthesis at e
 import argparse
 import itertools
 import json
+import re
 import sys
 
 import patch_proof as fp
@@ -42,12 +43,23 @@ OFFERS = [
 ]
 
 
+def tcl_word(text):
+    if re.search(r"[{}\\\s]", text):
+        raise fp.Failure("name %s cannot stand in a Tcl list" % text)
+    return "{%s}" % text
+
+
+def tcl_pairs(pairs):
+    return " ".join("%s %s" % (key, tcl_word(value)) for key, value in pairs.items())
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--old", required=True, help="revision 5's routed netlist")
     parser.add_argument("--new", required=True, help="revision 6's synthesized netlist")
     parser.add_argument("--liberty", nargs="+", required=True)
-    parser.add_argument("--plan", required=True, help="plan to write")
+    parser.add_argument("--plan", required=True, help="plan to write, as JSON")
+    parser.add_argument("--tcl", required=True, help="the same plan as a Tcl dictionary")
     parser.add_argument("--windows", type=int, default=2)
     parser.add_argument("--patterns", type=int, default=4096)
     options = parser.parse_args()
@@ -188,6 +200,16 @@ def plan(options):
         json.dump({"old": options.old, "new": options.new, "gates": gates, "moves": moves, "report": report},
                   stream, indent=2)
         stream.write("\n")
+    # The router reads the same plan as a Tcl dictionary.
+    with open(options.tcl, "w") as stream:
+        stream.write("gates {\n")
+        for gate in gates:
+            stream.write("  {name %s cell %s inputs {%s} outputs {%s}}\n" % (
+                tcl_word(gate["name"]), tcl_word(gate["cell"]), tcl_pairs(gate["inputs"]), tcl_pairs(gate["outputs"])))
+        stream.write("}\nmoves {\n")
+        for move in moves:
+            stream.write("  {%s}\n" % tcl_pairs(move))
+        stream.write("}\n")
     for line in report:
         print(line)
     print("PLAN %d gates, %d input pins rewired" % (len(gates), len(moves)))
