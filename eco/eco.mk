@@ -63,4 +63,6 @@ eco-handoff: $(ECO_DIR)/$(TOP).gds $(ECO_DIR)/$(TOP).lef $(ECO_DIR)/$(TOP)_slow.
 	cp $(ECO_DIR)/$(TOP).gds $(ECO_DIR)/$(TOP).lef $(ECO_DIR)/$(TOP)_slow.lib $(ECO_DIR)/$(TOP)_fast.lib \
 	    $(ECO_DIR)/$(TOP).v $(ECO_DIR)/$(TOP).spef $(ECO_DIR)/$(TOP).def $(ECO_HANDOFF_DIR)/
 	cp $(ECO_DIR)/views_slow.sdc $(ECO_HANDOFF_DIR)/$(TOP)_views.sdc
-	cp constraints/func.sdc constraints/shift.sdc $(ECO_HANDOFF_DIR)/
+	printf 'set clk_period %s\n' $(ECO_PERIOD) > $(ECO_HANDOFF_DIR)/func.sdc
+	cat constraints/func.sdc >> $(ECO_HANDOFF_DIR)/func.sdc
+	cp constraints/shift.sdc $(ECO_HANDOFF_DIR)/

@@ -132,7 +132,9 @@ rev3-handoff: $(REV3_ECO_DIR)/$(TOP).gds $(REV3_ECO_DIR)/$(TOP).lef $(REV3_ECO_D
 	    $(REV3_ECO_DIR)/$(TOP)_fast.lib $(REV3_ECO_DIR)/$(TOP).v $(REV3_ECO_DIR)/$(TOP).spef \
 	    $(REV3_ECO_DIR)/$(TOP).def $(REV3_HANDOFF_DIR)/
 	cp $(REV3_ECO_DIR)/views_slow.sdc $(REV3_HANDOFF_DIR)/$(TOP)_views.sdc
-	cp constraints/func.sdc constraints/shift.sdc $(REV3_HANDOFF_DIR)/
+	printf 'set clk_period %s\n' $(ECO_PERIOD) > $(REV3_HANDOFF_DIR)/func.sdc
+	cat constraints/func.sdc >> $(REV3_HANDOFF_DIR)/func.sdc
+	cp constraints/shift.sdc $(REV3_HANDOFF_DIR)/
 
 # PICTURE
 # Where the patch cells (red) and register taps (green) stand among the macros, for the documents.

@@ -116,15 +116,19 @@ $(LAYOUT_DIR)/$(TOP).lef: $(LAYOUT_DIR)/$(TOP)_slow.lib ;
 LAYOUT_INPUTS_views := flow/views.tcl
 
 # HAND-OFF
-# The views of revision 1 for chip integration, gathered in one folder.
+# The views of revision 1 for chip integration, gathered in one folder. Its functional constraints
+# carry the revision's clock period at their head, so that they time the block when read alone.
 HANDOFF_DIR ?= build/handoff/rev1
+HANDOFF_PERIOD ?= 925.9
 
 layout-handoff: $(LAYOUT_DIR)/$(TOP).gds $(LAYOUT_DIR)/$(TOP).lef $(LAYOUT_DIR)/$(TOP)_slow.lib $(LAYOUT_DIR)/$(TOP)_fast.lib
 	@mkdir -p $(HANDOFF_DIR)
 	cp $(LAYOUT_DIR)/$(TOP).gds $(LAYOUT_DIR)/$(TOP).lef $(LAYOUT_DIR)/$(TOP)_slow.lib $(LAYOUT_DIR)/$(TOP)_fast.lib \
 	    $(LAYOUT_DIR)/$(TOP).v $(LAYOUT_DIR)/$(TOP).spef $(LAYOUT_DIR)/$(TOP).def $(HANDOFF_DIR)/
 	cp $(LAYOUT_DIR)/views_slow.sdc $(HANDOFF_DIR)/$(TOP)_views.sdc
-	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF_DIR)/
+	printf 'set clk_period %s\n' $(HANDOFF_PERIOD) > $(HANDOFF_DIR)/func.sdc
+	cat constraints/func.sdc >> $(HANDOFF_DIR)/func.sdc
+	cp constraints/shift.sdc $(HANDOFF_DIR)/
 
 layout-clean:
 	rm -rf $(LAYOUT_DIR)

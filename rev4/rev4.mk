@@ -65,7 +65,8 @@ rev4-layout: $(REV4_SYNTH_DIR)/$(TOP).v $(REV4_SDC) $(REV4_OUTLINE_DEF)
 	@$(MAKE) --no-print-directory layout $(REV4_LAYOUT_VARS)
 
 rev4-handoff: rev4-layout
-	@VIEW_REVISION=4 $(MAKE) --no-print-directory layout-handoff $(REV4_LAYOUT_VARS) HANDOFF_DIR=$(REV4_HANDOFF_DIR)
+	@VIEW_REVISION=4 $(MAKE) --no-print-directory layout-handoff $(REV4_LAYOUT_VARS) HANDOFF_DIR=$(REV4_HANDOFF_DIR) \
+	    HANDOFF_PERIOD=$(REV4_PERIOD)
 
 # OWN CHECKS
 # Idle power is held to 10 % of full load for revision 4, against 15 % for revisions 1 to 3.

@@ -30,7 +30,8 @@ rev5-layout: $(REV5_SYNTH_DIR)/$(TOP).v $(REV4_SDC) $(REV4_OUTLINE_DEF)
 
 # Sign-off's frozen check starts from revision 4's routed DEF, so that layout comes with the views.
 rev5-handoff: rev5-layout rev4-layout
-	@VIEW_REVISION=5 $(MAKE) --no-print-directory layout-handoff $(REV5_LAYOUT_VARS) HANDOFF_DIR=$(REV5_HANDOFF_DIR)
+	@VIEW_REVISION=5 $(MAKE) --no-print-directory layout-handoff $(REV5_LAYOUT_VARS) HANDOFF_DIR=$(REV5_HANDOFF_DIR) \
+	    HANDOFF_PERIOD=$(REV4_PERIOD)
 
 # OWN CHECKS
 rev5-checks:

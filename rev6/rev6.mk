@@ -157,7 +157,8 @@ rev6-handoff: $(REV6_ECO_DIR)/$(TOP).gds $(REV6_ECO_DIR)/$(TOP).lef $(REV6_ECO_D
 	cp $(REV6_ECO_DIR)/$(TOP).gds $(REV6_ECO_DIR)/$(TOP).lef $(REV6_ECO_DIR)/$(TOP)_slow.lib $(REV6_ECO_DIR)/$(TOP)_fast.lib \
 	    $(REV6_ECO_DIR)/$(TOP).v $(REV6_ECO_DIR)/$(TOP).spef $(REV6_ECO_DIR)/$(TOP).def $(REV6_HANDOFF_DIR)/
 	cp $(REV6_ECO_DIR)/views_slow.sdc $(REV6_HANDOFF_DIR)/$(TOP)_views.sdc
-	cp constraints/func.sdc constraints/shift.sdc $(REV6_HANDOFF_DIR)/
+	cp $(REV6_SDC) $(REV6_HANDOFF_DIR)/func.sdc
+	cp constraints/shift.sdc $(REV6_HANDOFF_DIR)/
 
 # OWN CHECKS
 # The parked-window check must fail on revision 5's routed netlist and pass on revision 6's, so

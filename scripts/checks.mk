@@ -57,3 +57,11 @@ power-breakdown:
 	    --idle-saif $(CHECK_OUT)/idle_power/idle.saif --sim-log $(CHECK_OUT)/idle_power/sim.log \
 	    $(if $(CLOCK_PERIOD_NS),--period-ns $(CLOCK_PERIOD_NS)) $(if $(SIGNOFF_REPORT),--signoff-report $(SIGNOFF_REPORT)) \
 	    --timer $(PNR) --threads $(CHECK_THREADS) --out $(CHECK_OUT)/power_breakdown
+
+# HAND-OFF CONSTRAINTS
+# The functional constraints of a hand-off folder, read alone, must time clk at the revision's own
+# period.
+.PHONY: handoff-sdc
+
+handoff-sdc:
+	tclsh scripts/handoff_sdc.tcl $(HANDOFF_SDC) $(HANDOFF_PERIOD)
