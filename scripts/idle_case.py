@@ -152,6 +152,9 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--period-ns", type=float, help="core clock period, if not the SDC's default")
     parser.add_argument("--case-bench", required=True, help="the bench that parks the windows")
+    parser.add_argument("--window-gates", type=int, default=WINDOW_GATE_COUNT,
+                        help="window gates in the netlist (none before revision 4)")
+    parser.add_argument("--limit-pct", type=float, help="parked power at most this share of full load")
     parser.add_argument("bench", nargs="+", help="the main bench's files, in compile order, for the workload")
     args = parser.parse_args()
 
@@ -191,8 +194,8 @@ def run(args):
             outputs[name] = nets[0].strip().lstrip("\\")
     if len(clock_outputs) != CASE_GATE_COUNT:
         raise CheckError(f"{args.netlist} has {len(clock_outputs)} slot-state gates, expected {CASE_GATE_COUNT}")
-    if len(window_outputs) != WINDOW_GATE_COUNT:
-        raise CheckError(f"{args.netlist} has {len(window_outputs)} window gates, expected {WINDOW_GATE_COUNT}")
+    if len(window_outputs) != args.window_gates:
+        raise CheckError(f"{args.netlist} has {len(window_outputs)} window gates, expected {args.window_gates}")
 
     # RUNS ON THE NETLIST
     # The workload gives the idle figure of the idle-power check, and the case bench the parked one.
@@ -241,11 +244,20 @@ def run(args):
     wires = "with the layout's wires" if args.def_file else "without wires"
     print(f"idle-case: parked {parked:.3f} mW against idle {idle:.3f} mW and full load {full:.3f} mW, {wires}")
 
+    verdict = True
     if opened:
         print(f"idle-case: {len(opened)} of {len(clock_outputs)} slot-state gates open in the parked window")
-        return False
-    print(f"idle-case: all {len(clock_outputs)} slot-state gates closed in the parked window")
-    return True
+        verdict = False
+    else:
+        print(f"idle-case: all {len(clock_outputs)} slot-state gates closed in the parked window")
+    if args.limit_pct is not None:
+        share = 100 * parked / full
+        if share > args.limit_pct:
+            print(f"idle-case: parked power {share:.2f} % of full load, over the {args.limit_pct:g} % limit")
+            verdict = False
+        else:
+            print(f"idle-case: parked power {share:.2f} % of full load, within the {args.limit_pct:g} % limit")
+    return verdict
 
 
 if __name__ == "__main__":
