@@ -5,6 +5,8 @@ CONFIG_REV3 := signoff/$(TOP)_rev3.toml
 CONFIG_REV4 := signoff/$(TOP)_rev4.toml
 CONFIG_REV5 := signoff/$(TOP)_rev5.toml
 CONFIG_REV6 := signoff/$(TOP)_rev6.toml
+CONFIG_REV7 := signoff/$(TOP)_rev7.toml
+CONFIG_REV7_1080 := signoff/$(TOP)_rev7_1080.toml
 SIGNOFF := signoff
 
 # SOURCES
@@ -53,10 +55,11 @@ include eco/rev3.mk
 include rev4/rev4.mk
 include rev5/rev5.mk
 include rev6/rev6.mk
+include rev7/rev7.mk
 
 .DEFAULT_GOAL := all
 .PHONY: all synth equivalence equivalence-placed check early bench model ci ci-bench ci-rev3-bench ci-rev4-bench \
-    ci-rev4-gate-checks ci-early ci-floorplan \
+    ci-rev4-gate-checks ci-rev6-bench ci-rev6-gate-checks ci-rev7-bench ci-rev7-gate-checks ci-early ci-floorplan \
     signoff own-checks views vt-mix floorplan clean FORCE
 .DELETE_ON_ERROR:
 
@@ -139,6 +142,12 @@ ci-rev6-bench: rev6-sources
 ci-rev6-gate-checks: rev6-sources
 	$(MAKE) --no-print-directory rev6-gate-checks CHECK_OUT=build/ci/checks-rev6
 
+ci-rev7-bench: rev7-sources
+	$(SIGNOFF) run $(CONFIG_REV7) --only lock,design,bench,mutants --out build/ci/so-rev7-bench
+
+ci-rev7-gate-checks: rev7-sources
+	$(MAKE) --no-print-directory rev7-gate-checks CHECK_OUT=build/ci/checks-rev7
+
 ci-early: $(PLACED_DEF)
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) --out build/ci/so-early
 
@@ -151,14 +160,14 @@ ci-floorplan: $(LAYOUT_DIR)/5_place.odb
 # name no built file, so they never rebuild the layout under themselves. The revisions are judged
 # one at a time, because two sign-off runs side by side ran out of this machine's 47 GB, and each
 # revision's own checks write to a folder of their own.
-# Six whole sign-off runs take longer than a working day, so by default revisions 1 to 4, whose
-# inputs are those of their release run, are judged by the lock and their rebuilt views alone.
-SIGNOFF_REVISIONS := rev1 rev2 rev3 rev4 rev5 rev6
-SIGNOFF_FULL ?= rev5 rev6
+# Revision 7 is delivered at both clocks and judged whole. Revisions 1 to 6 are superseded, and
+# are judged by the lock and their rebuilt views alone unless SIGNOFF_FULL names them.
+SIGNOFF_REVISIONS := rev1 rev2 rev3 rev4 rev5 rev6 rev7 rev7_1080
+SIGNOFF_FULL ?= rev7 rev7_1080
 signoff_scope = $(if $(filter $(1),$(SIGNOFF_FULL)),,--only lock,rebuilt)
 own_checks_for = $(if $(filter $(1),$(SIGNOFF_FULL)),$(2),true)
 
-signoff: synth layout layout-handoff eco eco-handoff rev3-synth rev3 rev3-handoff rev4-handoff rev5-handoff rev6-handoff
+signoff: synth layout layout-handoff eco eco-handoff rev3-synth rev3 rev3-handoff rev4-handoff rev5-handoff rev6-handoff rev7-handoff
 	$(MAKE) --no-print-directory -k -j 1 $(addprefix signoff-,$(SIGNOFF_REVISIONS))
 
 .PHONY: $(addprefix signoff-,$(SIGNOFF_REVISIONS))
@@ -201,6 +210,19 @@ signoff-rev6:
 	$(call own_checks_for,rev6,$(MAKE) --no-print-directory rev6-checks CHECK_OUT=build/checks/rev6) || status=1; \
 	exit $$status
 
+signoff-rev7:
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG_REV7) $(SIGNOFF_ARGS) $(call signoff_scope,rev7) --out build/signoff/$(TOP)_rev7 || status=1; \
+	$(call own_checks_for,rev7,$(MAKE) --no-print-directory rev7-checks CHECK_OUT=build/checks/rev7) || status=1; \
+	exit $$status
+
+signoff-rev7_1080:
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG_REV7_1080) $(SIGNOFF_ARGS) $(call signoff_scope,rev7_1080) --out build/signoff/$(TOP)_rev7_1080 \
+	    || status=1; \
+	$(call own_checks_for,rev7_1080,$(MAKE) --no-print-directory rev7-slow-checks CHECK_OUT=build/checks/rev7_1080) || status=1; \
+	exit $$status
+
 own-checks: $(OWN_CHECKS)
 
 # COMMITTED VIEWS
@@ -208,14 +230,16 @@ own-checks: $(OWN_CHECKS)
 # the ones it has just built. Renew them after a change that moves the layout or its constraints.
 VIEW_FILES := $(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib
 
-views: layout-handoff eco-handoff rev3-handoff rev4-handoff rev5-handoff rev6-handoff
-	mkdir -p views/rev1 views/rev2 views/rev3 views/rev4 views/rev5 views/rev6
+views: layout-handoff eco-handoff rev3-handoff rev4-handoff rev5-handoff rev6-handoff rev7-handoff
+	mkdir -p views/rev1 views/rev2 views/rev3 views/rev4 views/rev5 views/rev6 views/rev7 views/rev7_1080
 	cp $(addprefix $(HANDOFF_DIR)/,$(VIEW_FILES)) views/rev1/
 	cp $(addprefix $(ECO_HANDOFF_DIR)/,$(VIEW_FILES)) views/rev2/
 	cp $(addprefix $(REV3_HANDOFF_DIR)/,$(VIEW_FILES)) views/rev3/
 	cp $(addprefix $(REV4_HANDOFF_DIR)/,$(VIEW_FILES)) views/rev4/
 	cp $(addprefix $(REV5_HANDOFF_DIR)/,$(VIEW_FILES)) views/rev5/
 	cp $(addprefix $(REV6_HANDOFF_DIR)/,$(VIEW_FILES)) views/rev6/
+	cp $(addprefix $(REV7_HANDOFF_DIR)/,$(VIEW_FILES)) views/rev7/
+	cp $(addprefix $(REV7_SLOW_HANDOFF_DIR)/,$(VIEW_FILES)) views/rev7_1080/
 
 vt-mix:
 	python3 scripts/cell_counts.py $(LAYOUT_DEF) --max-slvt-percent 35
@@ -227,6 +251,6 @@ floorplan:
 	$(if $(SPARE_AUDIT),python3 scripts/spare_report.py $(LAYOUT_DEF) --chains $(LAYOUT_DIR)/scan_chains.txt $(SPARE_AUDIT))
 
 clean:
-	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(LAYOUT_DIR) $(REV3_DIR) $(REV4_DIR) $(REV5_DIR) $(REV6_DIR) build/ci build/bench build/model build/signoff build/checks
+	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(LAYOUT_DIR) $(REV3_DIR) $(REV4_DIR) $(REV5_DIR) $(REV6_DIR) $(REV7_DIR) build/ci build/bench build/model build/signoff build/checks
 
 FORCE:

@@ -31,6 +31,9 @@ step rev4-gate-proof make rev4-gate-proof
 step rev6-bench make ci-rev6-bench
 step rev6-gate-checks make ci-rev6-gate-checks
 step rev6-gate-proof make rev6-gate-proof
+step rev7-bench make ci-rev7-bench
+step rev7-gate-checks make ci-rev7-gate-checks
+step rev7-gate-proof make rev7-gate-proof
 step synthesis make synth
 step placement make layout-place
 step equivalence make equivalence-placed

@@ -7,13 +7,15 @@ REV6_FORMAL_VARIANTS := $(REV6_FORMAL_DIR)/variants
 REV6_FORMAL_JOBS ?= 2
 REV6_FORMAL_LIMIT_S := 1200
 REV6_FORMAL_ENV := TMPDIR=/tmp MACRO_MODELS=$(CURDIR)/models FORMAL_VARIANTS=$(abspath $(REV6_FORMAL_VARIANTS))
-REV6_FORMAL_WINDOW := $(REV6_SRC)/rtl/dtu_window.sv
+# Revision 7 runs the same proofs on its own window, with these two set to its folders.
+REV6_FORMAL_RTL ?= $(abspath $(REV6_SRC))/rtl
+REV6_FORMAL_WINDOW := $(REV6_FORMAL_RTL)/dtu_window.sv
 
 # Revision 4's proof reads the window from REV4_RTL, which points at revision 6 for it. The parked
 # proof reads both revisions, revision 4's as a bad input.
-REV6_GATE_ENV := $(REV6_FORMAL_ENV) FORMAL_FILES=$(CURDIR)/rev4/formal REV4_RTL=$(abspath $(REV6_SRC))/rtl
+REV6_GATE_ENV := $(REV6_FORMAL_ENV) FORMAL_FILES=$(CURDIR)/rev4/formal REV4_RTL=$(REV6_FORMAL_RTL)
 REV6_PARKED_ENV := $(REV6_FORMAL_ENV) REV4_FORMAL=$(CURDIR)/rev4/formal REV6_FORMAL=$(CURDIR)/rev6/formal \
-    REV4_RTL=$(abspath $(REV4_SRC))/rtl REV6_RTL=$(abspath $(REV6_SRC))/rtl
+    REV4_RTL=$(abspath $(REV4_SRC))/rtl REV6_RTL=$(REV6_FORMAL_RTL)
 
 .PHONY: rev6-gate-proof
 
