@@ -79,13 +79,14 @@ $(REV7_SPARE_DIR)/$(TOP).v: $(REV7_SYNTH_DIR)/$(TOP).v $(REV7_SDC) $(REV7_SPARE_
 	    || { tail -20 $(@D)/spares.log; exit 1; }
 
 # LAYOUT
-# Revision 5's scripts and settings on the repaired netlist, with revision 3's outline and pins.
+# Revision 5's scripts and settings on the repaired netlist, with revision 3's outline and pins and
+# the tree's skew bound of rev7/flow.
 REV7_LAYOUT_DIR := $(REV7_DIR)/layout
 REV7_HANDOFF_DIR ?= build/handoff/rev7
 REV7_SLOW_HANDOFF_DIR ?= build/handoff/rev7_1080
 REV7_LAYOUT_VARS := LAYOUT_DIR=$(REV7_LAYOUT_DIR) LAYOUT_NETLIST=$(REV7_SPARE_DIR)/$(TOP).v LAYOUT_SDC=$(REV7_SDC) \
-    LAYOUT_HOOKS=rev5/flow/settings.tcl \
-    LAYOUT_COMMON='flow/settings.tcl flow/setup.tcl rev4/flow/settings.tcl tools/layout_hooks.tcl' \
+    LAYOUT_HOOKS=rev7/flow/settings.tcl \
+    LAYOUT_COMMON='flow/settings.tcl flow/setup.tcl rev4/flow/settings.tcl rev5/flow/settings.tcl tools/layout_hooks.tcl' \
     LAYOUT_SCRIPT_1_floorplan=rev4/flow/floorplan.tcl \
     LAYOUT_INPUTS_1_floorplan='rev4/flow/floorplan.tcl flow/scan_swap.tcl $(REV7_SPARE_DIR)/$(TOP).v $(REV7_SDC) $(REV4_OUTLINE_DEF)' \
     LAYOUT_SCRIPT_3_pins=rev4/flow/pins.tcl \
@@ -108,7 +109,7 @@ $(REV7_SLOW_VIEW_DIR)/$(TOP)_%.lib: $(REV7_LAYOUT_DIR)/$(TOP).def $(REV7_SLOW_SD
 	@mkdir -p $(@D)/logs
 	@cp $(REV7_LAYOUT_DIR)/8_finish.odb $(REV7_LAYOUT_DIR)/$(TOP).spef $(@D)/
 	@echo "revision 7 views at $* for 925.9 ps"
-	@LAYOUT_DIR=$(@D) LAYOUT_SDC=$(REV7_SLOW_SDC) LAYOUT_HOOKS=rev5/flow/settings.tcl VIEW_CORNER=$* VIEW_REVISION=7 \
+	@LAYOUT_DIR=$(@D) LAYOUT_SDC=$(REV7_SLOW_SDC) LAYOUT_HOOKS=rev7/flow/settings.tcl VIEW_CORNER=$* VIEW_REVISION=7 \
 	    $(PNR) -exit -no_splash -log $(@D)/logs/views_$*.log flow/views.tcl \
 	    > /dev/null 2>&1 || { tail -30 $(@D)/logs/views_$*.log; exit 1; }
 
