@@ -164,7 +164,8 @@ ci-floorplan: $(LAYOUT_DIR)/5_place.odb
 # are judged by the lock and their rebuilt views alone unless SIGNOFF_FULL names them.
 SIGNOFF_REVISIONS := rev1 rev2 rev3 rev4 rev5 rev6 rev7 rev7_1080
 SIGNOFF_FULL ?= rev7 rev7_1080
-signoff_scope = $(if $(filter $(1),$(SIGNOFF_FULL)),,--only lock,rebuilt)
+# The release bars need a whole run, so a revision judged by lock and views alone runs without them.
+signoff_args = $(if $(filter $(1),$(SIGNOFF_FULL)),$(SIGNOFF_ARGS),$(filter-out --release,$(SIGNOFF_ARGS)) --only lock,rebuilt)
 own_checks_for = $(if $(filter $(1),$(SIGNOFF_FULL)),$(2),true)
 
 signoff: synth layout layout-handoff eco eco-handoff rev3-synth rev3 rev3-handoff rev4-handoff rev5-handoff rev6-handoff rev7-handoff
@@ -174,51 +175,51 @@ signoff: synth layout layout-handoff eco eco-handoff rev3-synth rev3 rev3-handof
 
 signoff-rev1:
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) $(call signoff_scope,rev1) || status=1; \
+	$(SIGNOFF) run $(CONFIG) $(call signoff_args,rev1) || status=1; \
 	$(call own_checks_for,rev1,$(MAKE) --no-print-directory -k own-checks CHECK_OUT=build/checks/rev1) || status=1; \
 	exit $$status
 
 signoff-rev2:
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG_REV2) $(SIGNOFF_ARGS) $(call signoff_scope,rev2) --out build/signoff/$(TOP)_rev2 || status=1; \
+	$(SIGNOFF) run $(CONFIG_REV2) $(call signoff_args,rev2) --out build/signoff/$(TOP)_rev2 || status=1; \
 	$(call own_checks_for,rev2,$(MAKE) --no-print-directory -k own-checks LAYOUT_DIR=$(ECO_DIR) CLOCK_PERIOD_NS=$(ECO_PERIOD_NS) \
 	    CHECK_OUT=build/checks/rev2) || status=1; \
 	exit $$status
 
 signoff-rev3:
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG_REV3) $(SIGNOFF_ARGS) $(call signoff_scope,rev3) --out build/signoff/$(TOP)_rev3 || status=1; \
+	$(SIGNOFF) run $(CONFIG_REV3) $(call signoff_args,rev3) --out build/signoff/$(TOP)_rev3 || status=1; \
 	$(call own_checks_for,rev3,$(MAKE) --no-print-directory -k own-checks LAYOUT_DIR=$(REV3_ECO_DIR) CLOCK_PERIOD_NS=$(ECO_PERIOD_NS) \
 	    DESIGN_JSON=eco/rev3/design.json CHECK_OUT=build/checks/rev3) || status=1; \
 	exit $$status
 
 signoff-rev4:
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG_REV4) $(SIGNOFF_ARGS) $(call signoff_scope,rev4) --out build/signoff/$(TOP)_rev4 || status=1; \
+	$(SIGNOFF) run $(CONFIG_REV4) $(call signoff_args,rev4) --out build/signoff/$(TOP)_rev4 || status=1; \
 	$(call own_checks_for,rev4,$(MAKE) --no-print-directory rev4-checks CHECK_OUT=build/checks/rev4) || status=1; \
 	exit $$status
 
 signoff-rev5:
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG_REV5) $(SIGNOFF_ARGS) $(call signoff_scope,rev5) --out build/signoff/$(TOP)_rev5 || status=1; \
+	$(SIGNOFF) run $(CONFIG_REV5) $(call signoff_args,rev5) --out build/signoff/$(TOP)_rev5 || status=1; \
 	$(call own_checks_for,rev5,$(MAKE) --no-print-directory rev5-checks CHECK_OUT=build/checks/rev5) || status=1; \
 	exit $$status
 
 signoff-rev6:
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG_REV6) $(SIGNOFF_ARGS) $(call signoff_scope,rev6) --out build/signoff/$(TOP)_rev6 || status=1; \
+	$(SIGNOFF) run $(CONFIG_REV6) $(call signoff_args,rev6) --out build/signoff/$(TOP)_rev6 || status=1; \
 	$(call own_checks_for,rev6,$(MAKE) --no-print-directory rev6-checks CHECK_OUT=build/checks/rev6) || status=1; \
 	exit $$status
 
 signoff-rev7:
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG_REV7) $(SIGNOFF_ARGS) $(call signoff_scope,rev7) --out build/signoff/$(TOP)_rev7 || status=1; \
+	$(SIGNOFF) run $(CONFIG_REV7) $(call signoff_args,rev7) --out build/signoff/$(TOP)_rev7 || status=1; \
 	$(call own_checks_for,rev7,$(MAKE) --no-print-directory rev7-checks CHECK_OUT=build/checks/rev7) || status=1; \
 	exit $$status
 
 signoff-rev7_1080:
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG_REV7_1080) $(SIGNOFF_ARGS) $(call signoff_scope,rev7_1080) --out build/signoff/$(TOP)_rev7_1080 \
+	$(SIGNOFF) run $(CONFIG_REV7_1080) $(call signoff_args,rev7_1080) --out build/signoff/$(TOP)_rev7_1080 \
 	    || status=1; \
 	$(call own_checks_for,rev7_1080,$(MAKE) --no-print-directory rev7-slow-checks CHECK_OUT=build/checks/rev7_1080) || status=1; \
 	exit $$status
