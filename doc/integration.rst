@@ -56,7 +56,9 @@ A typical start:
    packets, and accesses are traced from the cycle the write takes effect.
 
 To stop, clear ``CTRL.ENABLE`` and wait for ``STATUS.idle``, or raise
-``atb_afvalid`` and wait for ``atb_afready``. The flush does not wait for an
+``atb_afvalid`` and wait for ``atb_afready``. With release off (``TIMEOUT``
+below 4), records behind a key that never came leave only with a flush, so
+stop with the flush. The flush does not wait for an
 overflow record that has not yet issued, so software that needs the drop
 count of the last accesses waits for ``STATUS.idle`` as well. A reset of
 ``rst_n`` in mid-traffic withdraws any beat on ATB without it being taken, so
@@ -167,6 +169,8 @@ with the ones it has just built.
      - revision 4
      - revision 5
      - revision 6
+     - revision 7 (888.9 ps)
+     - revision 7 (925.9 ps)
    * - LEF abstract
      - ``views/rev1/binnacle_dtu.lef``
      - ``views/rev2/binnacle_dtu.lef``
@@ -174,6 +178,8 @@ with the ones it has just built.
      - ``views/rev4/binnacle_dtu.lef``
      - ``views/rev5/binnacle_dtu.lef``
      - ``views/rev6/binnacle_dtu.lef``
+     - ``views/rev7/binnacle_dtu.lef``
+     - ``views/rev7_1080/binnacle_dtu.lef``
    * - Liberty, SS (0.63 V, 100 C)
      - ``views/rev1/binnacle_dtu_slow.lib``
      - ``views/rev2/binnacle_dtu_slow.lib``
@@ -181,6 +187,8 @@ with the ones it has just built.
      - ``views/rev4/binnacle_dtu_slow.lib``
      - ``views/rev5/binnacle_dtu_slow.lib``
      - ``views/rev6/binnacle_dtu_slow.lib``
+     - ``views/rev7/binnacle_dtu_slow.lib``
+     - ``views/rev7_1080/binnacle_dtu_slow.lib``
    * - Liberty, FF
      - ``views/rev1/binnacle_dtu_fast.lib``
      - ``views/rev2/binnacle_dtu_fast.lib``
@@ -188,6 +196,8 @@ with the ones it has just built.
      - ``views/rev4/binnacle_dtu_fast.lib``
      - ``views/rev5/binnacle_dtu_fast.lib``
      - ``views/rev6/binnacle_dtu_fast.lib``
+     - ``views/rev7/binnacle_dtu_fast.lib``
+     - ``views/rev7_1080/binnacle_dtu_fast.lib``
    * - written from
      - ``build/layout/8_finish.odb``
      - ``build/eco/round_1.odb``
@@ -195,6 +205,8 @@ with the ones it has just built.
      - ``build/rev4/layout/8_finish.odb``
      - ``build/rev5/layout/8_finish.odb``
      - ``build/rev6/eco/round_1.odb``
+     - ``build/rev7/layout/8_finish.odb``
+     - ``build/rev7/layout/8_finish.odb``
    * - ``clk`` in the timing models
      - 925.9 ps
      - 888.9 ps
@@ -202,6 +214,8 @@ with the ones it has just built.
      - 888.9 ps
      - 888.9 ps
      - 888.9 ps
+     - 888.9 ps
+     - 925.9 ps
    * - constraints of the timing models
      - ``constraints/func.sdc`` without its ``set_driving_cell`` line
      - the same, read after ``set clk_period 888.9``
@@ -209,6 +223,8 @@ with the ones it has just built.
      - as revision 2
      - as revision 2
      - as revision 2
+     - as revision 2
+     - as revision 1, read after ``set clk_period 925.9``
    * - make target
      - ``make layout-handoff``
      - ``make eco-handoff``
@@ -216,6 +232,8 @@ with the ones it has just built.
      - ``make rev4-handoff``
      - ``make rev5-handoff``
      - ``make rev6-handoff``
+     - ``make rev7-handoff``
+     - ``make rev7-handoff``
    * - all views gathered in
      - ``build/handoff/rev1``
      - ``build/handoff/rev2``
@@ -223,12 +241,22 @@ with the ones it has just built.
      - ``build/handoff/rev4``
      - ``build/handoff/rev5``
      - ``build/handoff/rev6``
+     - ``build/handoff/rev7``
+     - ``build/handoff/rev7_1080``
 
 ``make views`` copies the LEF and Liberty of every revision into ``views/``.
 The gathered folders also hold the GDS (kit cells and macros merged), the
 routed Verilog netlist with scan stitched, the extracted SPEF, the DEF, the
 ``func`` and ``shift`` constraints, and the constraints that the timing models
-were written with (``binnacle_dtu_views.sdc``). GDS, DEF, netlists and SPEF are
+were written with (``binnacle_dtu_views.sdc``).
+
+The functional constraint set of a revision is ``func.sdc`` in its gathered
+folder. Its first line sets ``clk_period`` to the revision's own clock, so that
+read alone it times ``clk`` and the port budgets at that period: 925.9 ps for
+revision 1 and revision 7's 1.08 GHz part, 888.9 ps for the others. The rest
+is ``constraints/func.sdc``, which falls back to 925.9 ps without that line.
+``shift.sdc`` holds the scan shift mode. ``make handoff-sdc`` reads a gathered
+``func.sdc`` alone and checks its period and access budget. GDS, DEF, netlists and SPEF are
 built, never kept in the repository.
 
 Each timing model is written from one corner loaded alone, with the extracted
@@ -298,6 +326,29 @@ lines, so it swaps in for revision 5 with no change at the top. At the ports
 and registers revision 6 behaves as revisions 4 and 5; only the slot-state
 clock gates of a parked window stay closed (specification, "Revision 6 clock
 gating").
+
+Revision 7 is delivered as two parts from one layout: at 888.9 ps (1.125 GHz)
+it replaces revision 6, and at 925.9 ps (1.08 GHz) revision 1. Its outline,
+pins, pin shapes and pin order are revision 3's, which are revision 1's, and
+the macros stand where they stood, so its LEF equals revision 6's apart from
+the first line and it swaps in without a floorplan change. The register map,
+reset values and port budgets are unchanged. At the ports it differs from
+revision 6 in three places: ``atb_afready`` of a flush raised during traffic
+comes once the records covered by the flush have left, however the cores go
+on (specification, "Flush"), a register request raised while ``reg_ack`` is
+still high is carried out once ``reg_ack`` has fallen, and release no longer
+passes the slots of accesses still to come after a long run of filtered or
+untraced keys. The two parts share the GDS, netlist, SPEF and LEF, and their
+timing models differ only in the clock period they were written at. Its new
+layout moves the clock-tree paths of the timing models: ``clk`` 194.5 and
+246.4 ps at SS and 122.6 and 156.5 ps at FF (revision 6: 202.7, 243.9, 128.3
+and 154.9 ps), and ``reg_clk`` 90.1 and 103.5 ps at SS and 55.3 and 65.6 ps at
+FF (revision 6: 106.5, 120.1, 65.9 and 79.2 ps). The chip's clock tree must be
+balanced to these figures again. ``atb_valid`` leaves 465.4 ps after ``clk``
+at SS at the smallest load and transition (revision 6: 365.8 ps), inside the
+ATB output budget of 533.3 ps at 888.9 ps. Its register now also feeds the
+stream-position logic and gate, and the layout drives the port with an
+HB1xp67 cell where revision 6 has a BUFx2.
 
 Sign-off status
 ---------------

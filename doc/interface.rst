@@ -139,7 +139,8 @@ The requester raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
 ``reg_wdata`` and holds them until ``reg_ack`` rises. It then lowers ``reg_req``,
 and ``reg_ack`` falls some cycles later. The next request may be raised once
 ``reg_ack`` is low. A request raised while ``reg_ack`` is still high waits.
-The handshake holds for the range of ``reg_clk`` periods given in the
+A write takes effect in one ``clk`` cycle between the rise of ``reg_req`` and
+the rise of ``reg_ack`` (free which). The handshake holds for the range of ``reg_clk`` periods given in the
 specification ("Clocks and reset"), which also says what a reset of either
 side alone does to it.
 
@@ -294,8 +295,8 @@ is correct, and the testbench must accept both.
        access is dropped and counted, and a filtered one is ignored.
    * - the first accesses of a core after reset or enable, on both pipes in
        one cycle
-     - the older key (modulo 1024) becomes the head, and the other access is
-       classified against it
+     - the older key (modulo 1024) becomes the head, for keys 512 apart either
+       one (free), and the other access is classified against it
    * - an access of a core whose window is overrun
      - dropped and counted, also when its key lies in the window or behind
        the head
@@ -342,8 +343,9 @@ is correct, and the testbench must accept both.
        the new quarter ticks at once
    * - ``CTRL.ENABLE`` cleared during traffic
      - accesses are no longer accepted at C0 from the cycle the write takes
-       effect. Records already accepted leave as usual, and
-       ``STATUS.idle`` shows when they have.
+       effect. Records already accepted leave as usual (with release off,
+       those behind a missing key only with a flush), and ``STATUS.idle``
+       shows when they have.
    * - ``CTRL.ENABLE`` set again while records are still in the window
      - the window state is cleared and those records are lost uncounted.
        Software waits for ``STATUS.idle`` before setting it.
@@ -357,9 +359,10 @@ is correct, and the testbench must accept both.
        overflow or synchronization record still waiting to issue.
        ``atb_afready`` waits for ATB while ``atb_ready`` is low.
    * - ``atb_syncreq`` during traffic
-     - one synchronization packet for each core at the next head issue. Packets
-       issued before it are encoded against the old history and those after
-       against the cleared one. A rise of ``atb_syncreq`` while the core's
+     - one synchronization packet for each core at the next head issue. A
+       rise in cycle R makes the packets due at the head from cycle R + 3.
+       Packets issued before it are encoded against the old history and those
+       after against the cleared one. A rise of ``atb_syncreq`` while the core's
        synchronization packet is still pending gives no second packet.
    * - ``atb_syncreq`` during a flush
      - both are carried out. The synchronization packets may leave before or
@@ -383,7 +386,9 @@ is correct, and the testbench must accept both.
        no register changes on a read.
    * - ``rst_n`` low alone, in mid-traffic
      - everything in the core domain is cleared and the records inside are
-       lost. A beat on ATB is withdrawn without being taken, so the ATB sink
+       lost. ``atb_valid`` and ``atb_afready`` fall at the first ``clk`` edge
+       after ``rst_n`` falls. A beat taken at that edge belongs to the stream
+       before the reset, and a beat not taken then is withdrawn, so the ATB sink
        must be reset with the unit or drop a partial packet. The register port
        keeps working but its requests wait (above).
    * - ``atb_afvalid`` still high when ``rst_n`` ends

@@ -52,8 +52,10 @@ A reset of ``clk`` alone (``rst_n`` low, ``reg_rst_n`` high):
 - clears the window state (slot states, bank buffer, late register, heads),
   the compressor histories (as a synchronization packet does), the credit pool
   (to full), the packet buffer, the trace FIFO pointers and the ATB output
-  stage. ``atb_valid`` and ``atb_afready`` are low during reset and in the
-  first cycle after it.
+  stage. ``atb_valid`` and ``atb_afready`` fall at the first ``clk`` edge
+  after ``rst_n`` falls, and stay low during reset and in the first cycle
+  after it. A beat taken at that edge belongs to the stream before the reset,
+  and a beat not taken then is withdrawn.
 - holds the clock side of the register handshake in reset. A register request
   waits, unacknowledged, and is carried out on the reset values once the reset
   has ended and 63 further ``clk`` cycles have passed. The clock side starts
@@ -172,7 +174,8 @@ head) mod 1024``:
 - 0 to 255: in the window. A traced access takes its slot (held) and is
   written. A filtered access marks its slot skip and writes no SRAM.
 - 256 to 511: too far ahead. The access is dropped and counted, traced or
-  filtered, and the core's window becomes overrun.
+  filtered, and the core's window is overrun from the next cycle. The other
+  access of its cycle is classified as usual.
 - 512 to 1023 (1 to 512 behind the head): late. A traced late access goes to
   the core's one-record late register, or is dropped and counted if that is
   full. A filtered late access is ignored. While the window is overrun, every
@@ -232,7 +235,8 @@ The head is the next key that the core's in-order stream expects. It is
 undefined after reset and after ``CTRL.ENABLE`` rises, and takes the key of
 the first access of the core that reaches C2 (traced or not). When both pipes
 of the core reach C2 in that cycle, the head takes the older of the two keys
-(modulo 1024), and the other access is classified against it. Each cycle the
+(modulo 1024), or either one for keys 512 apart (free), and the other access
+is classified against it. Each cycle the
 head looks at the slots at head and head+1, which lie in different banks, and
 passes up to two:
 
@@ -271,19 +275,23 @@ Release
 A shared timer gives a tick every ``TIMEOUT[15:2]`` cycles, a quarter of
 ``TIMEOUT``, and starts again when ``CTRL.ENABLE`` rises. At each tick each
 core pushes into a four-entry checkpoint queue, which shifts, the newest key
-held in its window (the written key furthest ahead of the live head). A key
-that the head has already passed is pushed as invalid. The entry pushed three
+held in its window at the start of the tick's cycle (the written key furthest
+ahead of the live head). A key written in that cycle waits for the next tick.
+A key that the head has already passed is pushed as invalid. The entry pushed three
 ticks earlier is the release target. While it is valid and the head has not
 passed it, the head is in release and passes empty slots as lost, but only
 those strictly before the target. The target was written, so its slot stays
 held until the head emits it. Every record therefore leaves within
-``TIMEOUT`` cycles of its write, credit permitting, however many gaps lie
-ahead of it, and release never passes a key that has not been written.
+``TIMEOUT + ceil(G / 2) + 1`` cycles of its write, ``G`` being the empty slots
+before it (at most 255), credit permitting, and release never passes a key
+that has not been written.
 
 An entry of the queue is dropped as soon as the head passes it, so that a key
 met again after the head wraps does not start a release. ``TIMEOUT = 0``
 disables release, including the use of a target already queued. With
-``TIMEOUT`` from 1 to 3 the quarter is zero and no tick comes.
+``TIMEOUT`` from 1 to 3 the quarter is zero and no tick comes. While the
+quarter is zero the count stays at zero, so the first tick comes a full
+quarter after a nonzero quarter is written.
 
 Late register, overflow and synchronization records
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -293,7 +301,8 @@ priority: a synchronization record, the late record, an overflow record, or up
 to two window records. The first three go alone in the core's first lane. Each
 uses credit as a record does. In the cycle after a late or overflow record, a
 held record at the head goes before the next late or overflow record, so that a
-drop or a late access in every cycle cannot starve the window.
+drop or a late access in every cycle cannot starve the window. The priority
+lasts that cycle only, also when credit holds the record back.
 
 - The late register takes at most one access a cycle, in the order bank
   buffer, pipe 0, pipe 1, and the others are dropped and counted. It counts as
@@ -359,26 +368,31 @@ Flush
 
 ``atb_afvalid`` is registered at the port, and a flush starts two cycles after
 it rises. Three cycles after the start each core latches as its flush target
-the newest key held in its window, if any. This covers every access at the
-ports up to the cycle after ``atb_afvalid`` rises. The head then passes empty
-slots as lost strictly before the target, as in release, and the target is
-dropped once the head has passed it.
+the newest key held after the writes of the second cycle after the start, if
+any, and the head uses it from the fourth cycle after the start. This covers
+every access at the ports up to the cycle after ``atb_afvalid`` rises. The
+head then passes empty slots as lost strictly before the target, as in
+release, and the target is dropped once the head has passed it.
 
-``atb_afready`` is asserted for one cycle once both heads have passed their
-targets, the late registers and bank buffers are empty, the credit pool is
-full and the packer and trace FIFO are empty, so that every record accepted
-before the request has left on ATB. That condition must hold on two cycles in
-a row, no earlier than seven cycles after the start. A pending overflow or
+A window is done once its head has passed its target and its late register
+and bank buffer are empty. From the fourth cycle after the start, each window
+is watched until it has been done in one cycle, and the cycle by which both
+have been fixes the flush point. Every record issued up to that cycle has
+reached the packer four cycles later, and the byte position
+in the packet stream after those records is the mark. ``atb_afready`` is
+asserted for one cycle once ATB has taken every byte before the mark, so that
+every record accepted before the request has left, whatever follows it in the
+stream. Positions are counted modulo 4096 at the packer's input and at ATB,
+and fewer than 2,048 bytes lie between the two. A pending overflow or
 synchronization record is not waited for and may leave after ``atb_afready``.
 A new flush starts only after ``atb_afvalid`` has been seen low.
 
-With ``atb_ready`` high, nothing held ahead of the gaps that the flush passes
-and the cores stopped, ``atb_afready`` comes at most 17 cycles after the later
-of the last access's valid cycle and the second cycle after ``atb_afvalid``
-rises. That is the 14-cycle latency, the two cycles on which the condition is
-seen and its output register. An access that arrives after the target is
-latched and finds its slot passed leaves as a late record within the same
-bound.
+With ``atb_ready`` high and nothing held ahead of the gaps that the flush
+passes, ``atb_afready`` comes at most 17 cycles after the later of the last
+covered access's valid cycle and the second cycle after ``atb_afvalid`` rises,
+counted as in "Latency", both cycles included, also while the cores go on
+sending. An access that arrives after the target is latched and finds
+its slot passed leaves as a late record within the same bound.
 
 Credit
 ------
@@ -573,16 +587,17 @@ trickles (``empty_window_latency_cycles`` in the table at the end of "Sizes and
 margins"). A stage added anywhere from C0 to C11 adds one cycle to every
 figure here.
 
-A record that waits for release leaves the window within ``TIMEOUT`` cycles of
-its write, credit permitting, and then waits behind the records released with
-it while ATB drains them. With ``atb_ready`` high it therefore reaches ATB
-within ``TIMEOUT + PIPELINE_CYCLES + ceil(B / BEAT_BYTES)`` cycles of its valid
-cycle. ``PIPELINE_CYCLES`` is the 13 cycles of the table above,
+A record that waits for release leaves the window within ``TIMEOUT +
+ceil(G / 2) + 1`` cycles of its write ("Release"), credit permitting, and then
+waits behind the records released with it while ATB drains them. With
+``atb_ready`` high it therefore reaches ATB within ``TIMEOUT + ceil(G / 2) +
+PIPELINE_CYCLES + ceil(B / BEAT_BYTES)`` cycles of its valid cycle. ``PIPELINE_CYCLES`` is the 13 cycles of the table above,
 ``BEAT_BYTES`` the 16 bytes of a beat, and ``B`` the bytes of the records
 released together with it. These are the records of both cores written in one
 quarter of ``TIMEOUT``, and the late records that leave between them. The
 testbench's out-of-order run takes ``B`` from its traffic at the longest
-packets (864 bytes at ``TIMEOUT`` 128, a bound of 195 cycles) and measures 189
+packets (864 bytes at ``TIMEOUT`` 128, with one empty slot before a record, a
+bound of 196 cycles, which the testbench holds to 195) and measures 189
 (``out_of_order_max_wait_cycles``).
 
 Sizes and margins
@@ -1055,6 +1070,27 @@ window in revision 6 is measured on the routed netlist by ``make idle-case``
 parked draw 2.360 mW, 14.43 % of full load, against 2.709 mW (16.57 %) for
 revision 5 and 1.554 mW (9.51 %) for the ordinary idle state of either.
 
+Revision 7 clock gating
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision 7 keeps revision 6's gates and enables and adds two root gates in
+``dtu_atb_control`` for the registers of the flush mark, so that none of them
+joins the free clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - registers
+     - enable
+   * - ``u_count_gate``
+     - stream positions at the packer's input and at ATB (24)
+     - reset, a packet at the packer's input, or ``atb_valid`` (a root gate's
+       enable comes from no input port)
+   * - ``u_flush_gate``
+     - flush point, done flags and mark (19)
+     - reset, a flush in progress, or ``atb_afvalid`` registered high
+
 Scan
 ----
 
@@ -1360,6 +1396,22 @@ the chip without a floorplan change.
   power at most 65.0 mW and a mean clock insertion delay at SS of at most
   300 ps.
 
+Revision 7 has revision 6's function with three repairs: the flush point and
+mark of "Flush", the acknowledge of a register request raised while
+``reg_ack`` is still high (``interface.rst``, "Register handshake"), and the
+newest held key, which is dropped once the head has passed it ("Release"). It
+is synthesized from its own RTL and laid out anew at 888.9 ps with revision
+5's spare cells, under revision 4's limits, and the same layout is signed off
+at 925.9 ps as the 1.08 GHz part. It replaces revision 6, and revision 1 at
+925.9 ps, without a floorplan change. Its reset synchronizers build the test
+bypass from two kept legs, so that synthesis cannot map it as a multiplexer
+with a consensus term, which left a path from the raw reset around the
+synchronizer that held ``test_mode`` low does not block. Revisions 1 to 6
+complete a flush only
+once the whole unit is empty, never fall ``reg_ack`` for a request raised in
+the cycles before the requester side sees the acknowledge go, and keep the
+newest held key valid after the head has passed it.
+
 Erratum of revisions 1 and 2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1430,17 +1482,6 @@ Known weaknesses
   parked-head condition in time at the clock root ("Revision 6 clock
   gating"). ``make idle-case`` measures what the open window gate costs on
   revision 6's routed netlist.
-- The newest key of a window stays valid after the head has emitted it. Once
-  the head has passed 769 or more keys after it without a write (a long run
-  of filtered keys, for example), the key lies less than 256 ahead of the head
-  again and looks fresh, so the rule of "Release" that a passed key is pushed
-  as invalid does not hold. Each release tick then pushes that key, which in
-  revisions 4 to 6 holds the window gate open in idle, and within one
-  ``TIMEOUT`` release passes the empty slots up to it as lost. The accesses
-  that the core sends next lie behind the new head and leave as late records
-  or drop. By the RTL, a flush in that state takes the same key as its target.
-  This holds for every revision, and no bench run filters that many keys in a
-  row with release on (``verification.rst``, "Revision 6").
 - Two terms of revision 4's window gate enable, a full late register and a
   pending synchronization record, are needed only when such a record waits for
   credit in an otherwise empty window. No bench run builds that state, so
