@@ -805,3 +805,70 @@ net, so 441 spares stay free with the tracks over them as in revision 5.
    :width: 600
 
 Revision 6's routed layout (run N2), which shows revision 5's placement.
+
+Revision 7
+----------
+
+Revision 7 is laid out anew from its own synthesis with revision 5's scripts
+and spare plan, on revision 3's outline and pins. The floorplan, the square of
+root gates and the spare clusters are revision 5's. Two root gates are new
+(``u_atb_control.u_count_gate`` and ``u_flush_gate``), and they take two slots
+of the square.
+
+Clock tree
+~~~~~~~~~~
+
+On the first two placements of revision 7 the tree of ``clk`` above the gates
+grew to 171 and 254 buffers, against 96 in revision 4, and idle rose to 10.84 %
+and 12.00 % of full load. The second had the flush registers behind gates of their
+own, so its trunk fed 157 free flip-flops as revision 5's did, and the growth
+lay elsewhere. Of its 254 buffers above the gates, 168 drive one load each,
+and those chains end at gates with short groups behind them: 40 at the range
+word gates of ``u_registers``, 20 at slot-state groups, and the rest at macro,
+lane and stage gates. The tree builder held 47 ps of the 30 ps skew bound
+back for later growth (CTS-0911), so it balanced these short groups to the
+long ones with delay above their gates, where they toggle in every idle
+cycle. It reported 56 ps as a bound that leaves room.
+
+``rev7/flow/settings.tcl`` sets the bound to 56 ps. Trees built on the second
+placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - skew bound
+     - clock buffers
+     - above the gates (single-load)
+     - tree skew, latency
+     - slack after the tree stage
+   * - 30 ps
+     - 1,388
+     - 254 (168)
+     - 19.2 ps, 264.4 to 283.6 ps
+     - setup +10.3 ps, hold +10.0 ps
+   * - 56 ps
+     - 1,249
+     - 102 (36)
+     - 26.5 ps, 261.1 to 287.7 ps
+     - setup +17.3 ps, hold +10.1 ps
+
+The tree's own skew stays under 30 ps. On the final layout, from the
+synthesis with the reset synchronizers' kept legs, the tree has 101 buffers
+above the gates (43 single-load), a skew of 26.5 ps over latencies of 251.4 to
+277.8 ps, and idle is 8.76 % of full load (1.408 of 16.070 mW).
+
+Routing
+~~~~~~~
+
+Global routing of the final layout ended 17 gcell edges over the adjusted
+capacity after repair (81 after placement), none over the real capacity, and
+detailed routing has no violation. Ten lie east of the square of root gates
+over the packer and the trace FIFO (x 122 and 150 um, y 53 to 70 um), four at
+the west channel (x 41 to 47 um, y 61 to 69 um) and three at a window macro
+edge (x 40 to 41 um, y 112 um). The flow's slack after extraction is setup
++18.2 ps at SS and hold +8.1 ps at FF.
+
+.. image:: images/rev7_layout.png
+   :width: 600
+
+Revision 7's routed layout.

@@ -787,29 +787,94 @@ equal at every point (26 s) and the unpatched one differed at 32, the 16
 slot-state gate enables of each window. Sign-off's ``equiv`` and ``rtl`` then
 judge the routed netlist of revision 6 on their own.
 
-Release after a long filtered run
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-A simulation of the earlier form of revision 6's RTL, not kept as a check,
-sent key 100 traced and keys 101 to 900 filtered, one a cycle, to core 0, then
-left the unit idle with the reset ``TIMEOUT``. ``STATUS`` read idle, and in the
-next 3,000 cycles the window gate was open in 2,937, because the stale newest
-key 100 looked fresh again and each tick pushed it. Release then moved the
-head over 223 empty slots, from key 901 to key 100. Of the next 20 in-order
-accesses (keys 901 to 920, one a cycle) 10 left as late records and 10
-dropped, and ``DROPS0`` read 10 (specification, "Known weaknesses"). With
-``newest_fresh`` also requiring a nonzero ``backlog``, tried on a copy of the
-RTL, the gate stayed closed, no access was late or dropped and the twelve runs
-passed with the gate checks. That change alters what leaves on ATB and is not
-part of revision 6. The newest key and release logic are the same in the
-present RTL.
-
 What was not checked
 ~~~~~~~~~~~~~~~~~~~~
 
 - A parked window with a lost mark behind the head. The run and the proof
   reach skip marks, and the proof allows both.
 - The gates with ``scan_en`` high.
+
+Revision 7
+----------
+
+Revision 7 repairs the flush, the register acknowledge and the newest held key
+(specification, "Revisions"). Its sources are revision 6's copy with
+``rev7/1_repairs.patch`` (the RTL) and ``rev7/2_bench.patch`` (three tests)
+applied, in ``build/rev7/src`` (``make rev7-sources``). ``rev7/design.json``
+keeps the twelve runs, and the new tests run at the end of two of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - run
+     - what it checks
+   * - ``flush_steady_traffic``
+     - ``flush_sync``
+     - Core 0 sends one in-order access every N cycles on pipe 0 (N = 1 to 8,
+       12 and 16) and goes on after ``atb_afvalid`` rises in cycle R, which
+       is swept over every phase of the accesses. Every record of an access
+       valid up to R + 1 must leave before ``atb_afready``, which must come
+       by R + 19 (17 cycles after R + 2).
+   * - ``stale_newest_key``
+     - ``flush_sync``
+     - ``TIMEOUT`` 32: key k traced, keys k + 1 to k + 800 filtered two a
+       cycle, then four traced keys and, 400 cycles later, a flush that must
+       complete. The same with range 0's ``EN`` cleared for the filtered
+       stretch. Then with ``TIMEOUT`` 64, 600 traced keys in order at random
+       gaps: none dropped, none late. Core 1 runs the same with its pipes
+       swapped.
+   * - ``register_early_request``
+     - ``resets``
+     - ``reg_clk`` at 2, 3, 5, 10, 10.8 and 21 ``clk`` periods. A write of
+       0x00001234 to ``RANGE1_BASE_LO``, ``reg_req`` low for one or two
+       ``reg_clk`` edges after ``reg_ack`` is seen high, and a read raised
+       while ``reg_ack`` is still high, which must be acknowledged with
+       0x00001234 after ``reg_ack`` has fallen.
+
+Each test fails on revision 6's RTL and passes on revision 7's. Built with
+the simulator from ``build/rev6/src/rtl`` and ``build/rev7/src/tb`` at commit
+09307ac, ``flush_steady_traffic`` failed 10 times (``atb_afready`` in cycle R +
+42 at N = 1, later at larger N, and only once the traffic stopped),
+``stale_newest_key`` 12 times (no ``atb_afready`` within 400 cycles, two keys
+dropped with the range switched off, 74 and 75 drops and about 121 late
+records a core in the traced run), and ``register_early_request`` 12 times
+(``reg_ack`` still high 40 ``reg_clk`` cycles after the read was raised, in
+every case). On revision 7's RTL all three pass, and ``atb_afready`` comes in
+cycles R + 12 to R + 17 at every rate and phase. ``flush_sync`` and
+``resets`` now take 22,537 and 5,483 cycles, within the 40,000-cycle
+watchdog. Sign-off's configuration of revision 7 plants each
+repair undone as a ``[[fault]]`` that the bench must fail.
+
+Gate checks, proofs and mutants
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make rev7-gate-checks`` runs the twelve runs with revision 4's and 6's
+checkers bound and the parked run, as for revision 6. The two new root gates
+of ``dtu_atb_control`` are held closed in idle by the same checks. ``make
+rev7-gate-proof`` runs revision 6's proofs and bad inputs on revision 7's
+window: revision 4's window gate proof passes unchanged with the newest held
+key dropped after the head, and every bad input ends in its counterexample.
+
+In sign-off run Q2's trial the mutants check caught 26 of 30 and 20 of 20 in
+control logic. The survivors are the four of revisions 4 and 6 (see
+"Mutants of revision 4"). Revision 7's configuration plants the two gate
+mutants among them as faults that ``make rev7-gate-checks`` catches, with
+the messages of revision 1's.
+
+What was not checked
+~~~~~~~~~~~~~~~~~~~~
+
+- The flush test sends on core 0 and pipe 0 only, so credit shared between
+  the cores is not exercised during the flush.
+- The ATB sink and the flush check sample on the same falling edge. Had
+  ``atb_afready`` come in the cycle of the last covered beat, the order of the
+  two processes would decide the check.
+- In the traced form of ``stale_newest_key`` the keys come at random gaps,
+  because an access at C2 in every cycle protects the head's slot and hides
+  the defect. Late records are caught by their full keys.
+- The register test drives ``reg_req`` at the falling edge of ``reg_clk``, so
+  at whole ratios its phase against ``clk`` is fixed. 10.8 drifts.
 
 Model checks
 ------------

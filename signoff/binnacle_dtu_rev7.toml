@@ -90,6 +90,21 @@ command = "make rev7-gate-checks CHECK_OUT=build/checks/rev7-fault"
 says = "a clock gate opened while both windows were parked"
 needs = ["build/rev7/src/rtl/dtu_window.sv", "build/rev7/src/tb/dtu_gate_checks.sv"]
 
+# Two mutants of the clock gating that no port shows and sign-off's mutants check leaves alive.
+[[fault]]
+name = "gate_read_test_enable_inverted"
+build = '''sed -i "/u_read_gate/,/);/s/[.]test_enable (scan_en)/.test_enable (!scan_en)/" build/rev7/src/rtl/ram_128x64.sv'''
+command = "make rev7-gate-checks CHECK_OUT=build/checks/rev7-fault"
+says = "read clock pulsed after a cycle with ren_in low"
+needs = ["build/rev7/src/rtl/ram_128x64.sv", "build/rev7/src/tb/dtu_gate_checks.sv"]
+
+[[fault]]
+name = "gate_macro_write_enable_stuck"
+build = '''sed -i "s/[.]wen_in    (write_enable)/.wen_in    (1'b1)/" build/rev7/src/rtl/ram_128x64.sv'''
+command = "make rev7-gate-checks CHECK_OUT=build/checks/rev7-fault"
+says = "wen_in high in a cycle without a write clock pulse"
+needs = ["build/rev7/src/rtl/ram_128x64.sv", "build/rev7/src/tb/dtu_gate_checks.sv"]
+
 # Every slot-state gate of core 0 stuck open in the routed netlist: the parked window then idles
 # over the limit.
 [[fault]]
