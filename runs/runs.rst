@@ -165,3 +165,14 @@ detailed routing.
      - 0
      - as N1
      - ``n2_revision6.rst``
+   * - Q2
+     - revision 7, the repairs with revision 5's spare cells (65,366 cells in
+       synthesis)
+     - four layouts to GDS, trial sign-off on the third
+     - +18.2 (final layout)
+     - 0
+     - +8.1 (final layout)
+     - 108, 49, 92 and 17
+     - 0
+     - 24,634
+     - ``q2_revision7.rst``

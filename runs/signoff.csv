@@ -193,3 +193,67 @@ binnacle_dtu_rev6,setup_slack_ns,0.015454
 binnacle_dtu_rev6,synth_cells,63867
 binnacle_dtu_rev6,timed_endpoints,54778
 binnacle_dtu_rev6,wire_length_um,625198
+binnacle_dtu_rev7,bench_burst_drops,0
+binnacle_dtu_rev7,bench_burst_overflow_records,0
+binnacle_dtu_rev7,bench_cycles,6137
+binnacle_dtu_rev7,bench_drain_bytes_per_cycle,16
+binnacle_dtu_rev7,bench_empty_window_latency_cycles,13
+binnacle_dtu_rev7,bench_idle_end_ns,5605.1
+binnacle_dtu_rev7,bench_idle_start_ns,3753.3
+binnacle_dtu_rev7,bench_lone_access_latency_cycles,13
+binnacle_dtu_rev7,bench_long_packets_after_stall_drain_bytes_per_cycle,16
+binnacle_dtu_rev7,bench_long_packets_drain_bytes_per_cycle,16
+binnacle_dtu_rev7,bench_out_of_order_max_wait_cycles,189
+binnacle_dtu_rev7,bench_random_phase0_drops,103
+binnacle_dtu_rev7,bench_random_phase1_drops,305
+binnacle_dtu_rev7,bench_random_phase2_drops,3
+binnacle_dtu_rev7,bench_random_phase3_drops,5
+binnacle_dtu_rev7,bench_random_phase4_drops,0
+binnacle_dtu_rev7,bench_window_peak_slots,240
+binnacle_dtu_rev7,bench_workload_end_ns,3753.3
+binnacle_dtu_rev7,bench_workload_start_ns,783.3
+binnacle_dtu_rev7,cell_area_um2,11271.4
+binnacle_dtu_rev7,core_area_um2,24634.4
+binnacle_dtu_rev7,die_area_um2,26034
+binnacle_dtu_rev7,excepted_endpoints,4622
+binnacle_dtu_rev7,exceptions,17
+binnacle_dtu_rev7,hold_slack_ns,0.006479
+binnacle_dtu_rev7,max_delays_ns,10.8889
+binnacle_dtu_rev7,period_ns,0.8889
+binnacle_dtu_rev7,power_mw,61.331
+binnacle_dtu_rev7,setup_slack_ns,0.02563
+binnacle_dtu_rev7,synth_cells,65810
+binnacle_dtu_rev7,timed_endpoints,54954
+binnacle_dtu_rev7,wire_length_um,615728
+binnacle_dtu_rev7_1080,bench_burst_drops,0
+binnacle_dtu_rev7_1080,bench_burst_overflow_records,0
+binnacle_dtu_rev7_1080,bench_cycles,6137
+binnacle_dtu_rev7_1080,bench_drain_bytes_per_cycle,16
+binnacle_dtu_rev7_1080,bench_empty_window_latency_cycles,13
+binnacle_dtu_rev7_1080,bench_idle_end_ns,5605.1
+binnacle_dtu_rev7_1080,bench_idle_start_ns,3753.3
+binnacle_dtu_rev7_1080,bench_lone_access_latency_cycles,13
+binnacle_dtu_rev7_1080,bench_long_packets_after_stall_drain_bytes_per_cycle,16
+binnacle_dtu_rev7_1080,bench_long_packets_drain_bytes_per_cycle,16
+binnacle_dtu_rev7_1080,bench_out_of_order_max_wait_cycles,189
+binnacle_dtu_rev7_1080,bench_random_phase0_drops,103
+binnacle_dtu_rev7_1080,bench_random_phase1_drops,305
+binnacle_dtu_rev7_1080,bench_random_phase2_drops,3
+binnacle_dtu_rev7_1080,bench_random_phase3_drops,5
+binnacle_dtu_rev7_1080,bench_random_phase4_drops,0
+binnacle_dtu_rev7_1080,bench_window_peak_slots,240
+binnacle_dtu_rev7_1080,bench_workload_end_ns,3753.3
+binnacle_dtu_rev7_1080,bench_workload_start_ns,783.3
+binnacle_dtu_rev7_1080,cell_area_um2,11271.4
+binnacle_dtu_rev7_1080,core_area_um2,24634.4
+binnacle_dtu_rev7_1080,die_area_um2,26034
+binnacle_dtu_rev7_1080,excepted_endpoints,4622
+binnacle_dtu_rev7_1080,exceptions,17
+binnacle_dtu_rev7_1080,hold_slack_ns,0.006479
+binnacle_dtu_rev7_1080,max_delays_ns,10.9259
+binnacle_dtu_rev7_1080,period_ns,0.9259
+binnacle_dtu_rev7_1080,power_mw,60.0599
+binnacle_dtu_rev7_1080,setup_slack_ns,0.04783
+binnacle_dtu_rev7_1080,synth_cells,65810
+binnacle_dtu_rev7_1080,timed_endpoints,54954
+binnacle_dtu_rev7_1080,wire_length_um,615728
