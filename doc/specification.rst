@@ -1477,11 +1477,11 @@ Known weaknesses
   revision 3. On the routed netlists of revisions 4 and 5 this raises idle
   power over the 10 % limit (``verification.rst``, "Parked window on a
   netlist"). None of the twelve bench runs reads ``STATUS`` in that state.
-  Revision 6 closes the slot-state gates only. Its window gate stays open in
-  the parked state, because the window gate's enable cannot take the
+  Revisions 6 and 7 close the slot-state gates only. Their window gate stays
+  open in the parked state, because the window gate's enable cannot take the
   parked-head condition in time at the clock root ("Revision 6 clock
   gating"). ``make idle-case`` measures what the open window gate costs on
-  revision 6's routed netlist.
+  their routed netlists.
 - Two terms of revision 4's window gate enable, a full late register and a
   pending synchronization record, are needed only when such a record waits for
   credit in an otherwise empty window. No bench run builds that state, so
