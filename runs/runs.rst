@@ -176,3 +176,15 @@ detailed routing.
      - 0
      - 24,634
      - ``q2_revision7.rst``
+   * - Q3
+     - revision 7's final layout of run Q2, release run in the working
+       checkout at 2d1c5d5
+     - whole sign-off with the release bars at 925.9 and 888.9 ps, SIGNOFF
+       PASS for each
+     - +47.8 and +25.6 (sign-off)
+     - 0
+     - +6.5 and +6.5 (sign-off)
+     - 17
+     - 0
+     - 24,634, 57.2 % final
+     - ``q3_release.rst``
