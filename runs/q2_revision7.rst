@@ -98,7 +98,10 @@ which synthesis maps as an AND2, a NOR2 and an OR2, and ``crossings`` passed
 
 The other figures of the trial (third layout): setup and hold passed at both
 modes, mutants 26 of 30 and 20 of 20, 12 of 12 faults, the goals 7 of 7. The
-trial's recorded row was dropped, and run Q3 records the fourth layout's.
+trial's recorded rows were dropped. The fourth layout's rows come from runs of
+bench, size, placement, routing, power, slack, constrained and exceptions
+(and crossings at 888.9 ps) with ``--record`` at both clocks, committed in
+8bab303, against which run Q3's ``record`` judged.
 
 Own checks
 ----------
