@@ -387,12 +387,15 @@ and fewer than 2,048 bytes lie between the two. A pending overflow or
 synchronization record is not waited for and may leave after ``atb_afready``.
 A new flush starts only after ``atb_afvalid`` has been seen low.
 
-With ``atb_ready`` high and nothing held ahead of the gaps that the flush
-passes, ``atb_afready`` comes at most 17 cycles after the later of the last
-covered access's valid cycle and the second cycle after ``atb_afvalid`` rises,
-counted as in "Latency", both cycles included, also while the cores go on
-sending. An access that arrives after the target is latched and finds
-its slot passed leaves as a late record within the same bound.
+With ``atb_ready`` high, nothing held ahead of the gaps that the flush
+passes and no backlog for ATB up to the flush point (no record waiting for
+credit, in the packet buffer or in the FIFO), ``atb_afready`` comes at most 17
+cycles after the later of the last covered access's valid cycle and the second
+cycle after ``atb_afvalid`` rises, counted as in "Latency", both cycles
+included, also while the cores go on sending. A backlog adds the cycles that
+ATB needs to drain it, 16 bytes a cycle. An access that arrives after the
+target is latched and finds its slot passed leaves as a late record within the
+same bound.
 
 Credit
 ------
@@ -419,8 +422,8 @@ ATB stalls.
 The pool is held as whole records of 19 bytes and a remainder (640 bytes are
 33 records and 13 bytes). Charges come in whole records, so only returned
 bytes carry into the record count, and the allowance needs no divider in the
-head's cycle. The pool counts as full, for ``STATUS.idle`` and the flush, when
-it holds 640 bytes and no record is in C4.
+head's cycle. The pool counts as full, for ``STATUS.idle`` (and in revisions 1
+to 6 for the flush), when it holds 640 bytes and no record is in C4.
 
 Packet format
 -------------
@@ -843,8 +846,11 @@ source unless marked combinational):
    * - window to registers
      - ``dropped[1:0]`` (accesses dropped in the previous cycle), ``backlog``,
        ``overrun``, ``head_valid``, ``busy``
-   * - credit to registers and ATB control
+   * - credit to registers (and ATB control in revisions 1 to 6)
      - ``pool_full`` (640 bytes and no record in C4, combinational)
+   * - packer input and ATB to ATB control (revision 7)
+     - the packet valid bits and lengths at the packer's input, and the ATB
+       handshake ``atb_valid``, ``atb_ready``, ``atb_bytes``
    * - compressor to packer (C6)
      - per lane: ``valid``, ``length[4:0]``, ``bytes[151:0]`` (packet byte 0 in
        bits 7:0); ``credit_return[6:0]``, the sum of ``19 - length`` over valid
